@@ -1,0 +1,27 @@
+{
+  "top": "lrn_tile",
+  "files": [
+    "rtl/clk_gate.sv", "rtl/clk_inv.sv", "rtl/clk_sel.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv",
+    "rtl/tile_queue.sv", "rtl/tile_rotate.sv", "rtl/tile_align.sv", "rtl/lrn_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "lrn_tb",
+    "files": ["rtl/top_regs.sv", "rtl/top_column.sv", "rtl/top_scoreboard.sv", "rtl/top_lane_out.sv", "rtl/lrn_top.sv",
+              "model/lrn_model.sv", "tb/lrn_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lrn_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/lrn_tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,2 @@
+include = "signoff/lrn_tile.limits.toml"
+design = "designs/lrn_tile.json"

@@ -1,0 +1,2 @@
+include = "signoff/lrn_top.limits.toml"
+design = "designs/lrn_top.json"
