@@ -1,0 +1,30 @@
+# CLOCK
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+# TEST CONTROLS
+# Capture: test_mode is high and scan_en low, so the core flops load D on one core_clk pulse and the APB flops get no
+# clock at all.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds test_rst_n high through shift and capture, so the synchronous resets stay released.
+set_case_analysis 1 [get_ports test_rst_n]
+# scan_clk rests low during the capture pulse, and the APB branch of u_apb_clk is closed while test_mode is high.
+set_case_analysis 0 [get_ports {scan_clk apb_clk}]
+# The tester holds apb_rst_n released through capture. Its synchronizer gets no clock then, so it would be an input
+# that reaches no timed register.
+set_case_analysis 1 [get_ports apb_rst_n]
+
+# CORE INTERFACES
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set arrival 0
+source [file join [file dirname [info script]] lrn_top_ports.sdc]
+
+# APB AND TEST PORTS, WEST EDGE
+# With no APB clock in capture these are timed against the core clock as plain control ports.
+set west_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+set_input_delay {*}$outside -max 400 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set west_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[*]}]
+set_output_delay {*}$outside -max 400 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs

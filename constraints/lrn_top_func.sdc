@@ -1,0 +1,49 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+# TEST CONTROLS
+# Functional mode: test_mode and scan_en rest low, so every selector passes its functional clock and the flops load D.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# scan_clk is parked low outside the test modes.
+set_case_analysis 0 [get_ports scan_clk]
+
+# CORE INTERFACES
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set arrival 0
+source [file join [file dirname [info script]] lrn_top_ports.sdc]
+
+# APB INTERFACE, WEST EDGE
+set apb_outside [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# TEST PORTS, WEST EDGE
+# The chains are quiet here, so scan_in and scan_out are timed as control ports.
+set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# TEST RESET
+# test_rst_n stands in for the synchronized resets only while test_mode is high, when the tester holds it. Synthesis
+# merges that bypass into the reset logic of both domains, so the timer still finds paths from it, and one APB
+# period bounds them as it would a raw reset.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_rst_n]
+# Hold is not checked on test_rst_n, which does not change while the design runs.
+set_false_path -hold -from [get_ports test_rst_n]
+
+# APB AND CORE CROSSING
+# The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is data held behind one, so
+# one core period bounds each route and keeps held data ahead of its synchronized request.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Hold is not checked across the crossing, because the synchronizers take either value of a changing bit.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,33 @@
+# CLOCK
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# TEST CONTROLS
+# Shift: test_mode is high. scan_en stays free, so its tree to the scan enables and the selector gates is timed.
+set_case_analysis 1 [get_ports test_mode]
+# The tester holds test_rst_n high through shift and capture, so the synchronous resets stay released.
+set_case_analysis 1 [get_ports test_rst_n]
+# core_clk and apb_clk are parked low through shift.
+set_case_analysis 0 [get_ports {core_clk apb_clk}]
+
+# CORE INTERFACES
+# Every register of the top shifts on the falling edge of scan_clk, which at_mean_arrival cannot take as a
+# reference, so the budgets add the mean arrival of that edge as a number.
+source /opt/signoff/sdc.tcl
+set outside [list -clock scan_clk]
+set arrival [mean_clock_arrival scan_clk]
+source [file join [file dirname [info script]] lrn_top_ports.sdc]
+
+# APB PORTS, WEST EDGE
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$outside -max [expr {400 + $arrival}] $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$outside -max [expr {400 + $arrival}] $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# SCAN PORTS, WEST EDGE
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max [expr {4000 + $arrival}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {4000 + $arrival}] [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -1,0 +1,51 @@
+# TOP
+TOP := build/lrn_top
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lrn_top.json"))["files"]))')
+TOP_SDC := constraints/lrn_top_func.sdc constraints/lrn_top_shift.sdc constraints/lrn_top_capture.sdc \
+    constraints/lrn_top_flow.sdc constraints/lrn_top_ports.sdc
+TOP_STAGES := floorplan pins pdn scan place
+
+# The tiles enter as their abstract and, once written, their timing views.
+TILE_LEF ?= $(TILE)/lrn_tile.lef
+TILE_SLOW_LIB ?= $(TILE)/views/lrn_tile_slow.lib
+TILE_FAST_LIB ?= $(TILE)/views/lrn_tile_fast.lib
+TILE_VIEWS := $(wildcard $(TILE_SLOW_LIB) $(TILE_FAST_LIB))
+export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB
+export TOP_BUILD := $(TOP)
+export TOP_FLOW_SDC := constraints/lrn_top_flow.sdc
+
+# Synthesis keeps each tile a box, timed by its view where one exists.
+RTL_lrn_top := $(TOP_RTL)
+$(TOP)/synth.v: export BLACKBOXES := lrn_tile
+$(TOP)/synth.v: export BLOCK_LIBS := $(filter %_slow.lib,$(TILE_VIEWS))
+
+# Each stage's inputs: the checkpoint of the stage before, its scripts and the constraints it reads.
+top_read := flow/top/read.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_VIEWS)
+top_inputs_synth := $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS) tools/synth.tcl
+top_inputs_floorplan := $(TOP)/synth.v flow/top/floorplan.tcl $(top_read)
+top_inputs_pins := $(TOP)/floorplan.odb flow/top/pins.tcl $(top_read)
+top_inputs_pdn := $(TOP)/pins.odb flow/top/pdn.tcl flow/top/bumps.tcl $(top_read)
+top_inputs_scan := $(TOP)/pdn.odb flow/top/scan.tcl flow/scan/swap.tcl $(top_read)
+top_inputs_place := $(TOP)/scan.odb flow/top/place.tcl flow/scan/stitch.tcl $(top_read)
+top_inputs_ir := $(TOP)/pdn.odb flow/top/ir.tcl $(top_read)
+
+# CONTENT STAMPS
+$(TOP)/stamps/%.sha: FORCE
+	@scripts/content_stamp.sh $@ $(top_inputs_$*)
+
+$(foreach step,synth $(TOP_STAGES) ir,$(eval $(TOP)/stamps/$(step).sha: $(filter $(TOP)/%,$(top_inputs_$(step)))))
+
+# STAGE TARGETS
+.PHONY: top-synth $(addprefix top-,$(TOP_STAGES)) top-ir top-ci top-early top-check
+top-synth: $(TOP)/synth.v
+$(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(TOP)/$(stage).odb))
+top-ir: $(TOP)/reports/ir_pdn.txt
+
+# Continuous integration stops after placement, its own checks and the early sign-off.
+top-ci: top-place top-check top-early
+
+top-early: $(TOP)/place.def
+	signoff run signoff/lrn_top.toml --early $(TOP)/place.def
+
+top-check: $(TOP)/place.def $(TOP)/scan_chains.txt $(TILE)/place.def $(TILE)/scan_chains.txt
+	python3 scripts/check_floorplan.py lrn_tile lrn_top

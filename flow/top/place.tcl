@@ -1,0 +1,177 @@
+set stage_input scan
+source [file join [file dirname [info script]] read.tcl]
+source flow/scan/stitch.tcl
+
+# LAYERS
+# M1 holds the rails and the cells' pins, and M8 and M9 carry power alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+# The top's cells fill about a fifth of the free rows. A low target density and a site of padding on each side keep
+# the merge and select logic spread along the spine instead of packed against the tile pins, which leaves tracks
+# for the spine's wires.
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Chains 32 to 38 take the core flops and chain 39 the APB flops, each on its own clock branch, so every hop keeps
+# one shift edge. Each set is cut into bands of equal count from south to north. A chain runs east through the lower
+# half of its band and back west through the upper half, so both of its ports stay on the west edge.
+# The clock net of a flop is followed up through clock gates and buffers to the selector that drives it.
+proc clock_source {iterm} {
+    for {set step 0} {$step < 32} {incr step} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return [$driver getName]
+        }
+    }
+    return ""
+}
+
+proc branch_flops {selector} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match "${selector}.*" [clock_source [$inst findITerm CLK]]]} {
+            set box [$inst getBBox]
+            lappend flops [list $inst [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        }
+    }
+    return $flops
+}
+
+proc band_orders {flops chains} {
+    set flops [lsort -real -index 2 $flops]
+    set orders {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $flops [expr {$chain * [llength $flops] / $chains}] \
+            [expr {($chain + 1) * [llength $flops] / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set order {}
+        foreach part [list [lrange $band 0 $half-1] [lrange $band $half end]] direction {1 -1} {
+            set keyed [lmap flop $part {
+                lassign $flop inst x y
+                set column [expr {int($x / 2.0)}]
+                list $inst [expr {$direction * $column}] [expr {$column % 2 ? -$y : $y}]
+            }]
+            lappend order {*}[lmap flop [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $flop 0}]
+        }
+        lappend orders $order
+    }
+    return $orders
+}
+
+proc stitch_chain {index order} {
+    set block [ord::get_db_block]
+    set in_term [$block findBTerm "scan_in\[$index\]"]
+    set out_term [$block findBTerm "scan_out\[$index\]"]
+    set net [$in_term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$in_term getName]]
+        $in_term connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    connect_scan_out $out_term $net [lindex $order end]
+}
+
+set block [ord::get_db_block]
+set first_stages {u_regs.*_sync.stage1*}
+set core_flops [branch_flops u_core_clk]
+set apb_flops [branch_flops u_apb_clk]
+set chains {}
+set index 32
+foreach order [band_orders $core_flops 7] {
+    lappend chains [list $index [keep_synchronizers $order $first_stages]]
+    incr index
+}
+lappend chains [list 39 [keep_synchronizers [lindex [band_orders $apb_flops 1] 0] $first_stages]]
+set scan_flops [llength [lmap inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set inst
+}]]
+if {[llength $core_flops] + [llength $apb_flops] != $scan_flops} {
+    error "place: [expr {$scan_flops - [llength $core_flops] - [llength $apb_flops]}] scan flops on neither clock branch"
+}
+foreach chain $chains {
+    stitch_chain {*}$chain
+}
+write_chain_file $build/scan_chains.txt $chains scan_in scan_out \
+    "falling edge of scan_clk, through the inverted branch of u_core_clk (32 to 38) and u_apb_clk (39)"
+puts "place: [llength $core_flops] core and [llength $apb_flops] APB flops on chains of\
+    [lmap chain $chains {llength [lindex $chain 1]}]"
+
+# PORT BUFFERS AND REPAIR
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 -format full_clock > $build/reports/place_paths.txt
+report_worst_slack -max > $build/reports/place_wns.txt
+report_tns > $build/reports/place_tns.txt
+report_design_area > $build/reports/place_area.txt
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# SPINE CUTS
+# Nets that span each channel between tile columns, level with the spine, against the 2,005 tracks of M4 and M6
+# in the spine's height.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend tiles [list $index $inst]
+    }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+set spine_bottom [[[lindex $tiles 0] getBBox] yMax]
+set spine_top [[[lindex $tiles 4] getBBox] yMin]
+set cuts {}
+for {set column 0} {$column < 3} {incr column} {
+    lappend cuts [expr {([[[lindex $tiles $column] getBBox] xMax] + [[[lindex $tiles $column+1] getBBox] xMin]) / 2}]
+}
+lappend cuts [[[lindex $tiles 3] getBBox] xMax]
+set counts [lmap cut $cuts {expr 0}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set boxes [concat [lmap term [$net getITerms] {$term getBBox}] [lmap term [$net getBTerms] {$term getBBox}]]
+    if {[llength $boxes] < 2} continue
+    set xs [lmap box $boxes {$box xCenter}]
+    set ys [lmap box $boxes {$box yCenter}]
+    if {[tcl::mathfunc::max {*}$ys] < $spine_bottom || [tcl::mathfunc::min {*}$ys] > $spine_top} continue
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set counts [lmap cut $cuts count $counts {expr {$low < $cut && $high > $cut ? $count + 1 : $count}}]
+}
+set file [open $build/reports/place_spine_cuts.txt w]
+foreach cut $cuts count $counts {
+    puts $file [format "cut at x %.1f um: %d nets" [expr {$cut / double($dbu)}] $count]
+}
+close $file
+
+# SPINE CONGESTION
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/place_congestion.rpt
