@@ -17,6 +17,7 @@ export TOP_FLOW_SDC := constraints/lrn_top_flow.sdc
 # Synthesis keeps each tile a box, timed by its view where one exists.
 RTL_lrn_top := $(TOP_RTL)
 $(TOP)/synth.v: export BLACKBOXES := lrn_tile
+$(TOP)/synth.v: export KEEP_MODULES := top_column
 $(TOP)/synth.v: export BLOCK_LIBS := $(filter %_slow.lib,$(TILE_VIEWS))
 
 # Each stage's inputs: the checkpoint of the stage before, its scripts and the constraints it reads.
