@@ -510,6 +510,7 @@ module lrn_top (
   ) u_col0 (
     .clk            (top_core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .allocated      (allocated),
     .head           (head),
     .vec_valid      (vec_valid),
@@ -536,6 +537,7 @@ module lrn_top (
   ) u_col1 (
     .clk            (top_core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .allocated      (allocated),
     .head           (head),
     .vec_valid      (vec_valid),
@@ -562,6 +564,7 @@ module lrn_top (
   ) u_col2 (
     .clk            (top_core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .allocated      (allocated),
     .head           (head),
     .vec_valid      (vec_valid),
@@ -588,6 +591,7 @@ module lrn_top (
   ) u_col3 (
     .clk            (top_core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .allocated      (allocated),
     .head           (head),
     .vec_valid      (vec_valid),
@@ -615,6 +619,7 @@ module lrn_top (
   top_lane_out u_out (
     .clk            (top_core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .column_valid   (column_valid),
     .column_mask    (column_mask),
     .spine_data     (spine_data[3]),

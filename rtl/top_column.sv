@@ -4,6 +4,7 @@ module top_column #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,          // checks only
 
   input  logic [15:0]     allocated,
   input  logic [3:0]      head,
@@ -145,8 +146,10 @@ module top_column #(
   // tile loads R3 exactly when R3 is empty or vec_ready is high, and while
   // the tile and the top leave reset together. A wrong prediction would take
   // an empty R3 and merge a stale row, or mix two loads in one lane write.
-  south_grant_has_row: assert property (@(posedge clk) disable iff (!rst_n) south_ready |-> vec_valid[SOUTH]);
-  north_grant_has_row: assert property (@(posedge clk) disable iff (!rst_n) north_ready |-> vec_valid[NORTH]);
-  pair_same_tag: assert property (@(posedge clk) disable iff (!rst_n) merge_south & merge_north |-> vec_tag[SOUTH] == vec_tag[NORTH]);
+  // In test mode odd tiles and the top clock on opposite edges, so the
+  // checks hold in functional mode only.
+  south_grant_has_row: assert property (@(posedge clk) disable iff (!rst_n || test_mode) south_ready |-> vec_valid[SOUTH]);
+  north_grant_has_row: assert property (@(posedge clk) disable iff (!rst_n || test_mode) north_ready |-> vec_valid[NORTH]);
+  pair_same_tag: assert property (@(posedge clk) disable iff (!rst_n || test_mode) merge_south & merge_north |-> vec_tag[SOUTH] == vec_tag[NORTH]);
 
 endmodule

@@ -2,6 +2,7 @@
 module top_lane_out (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,        // checks only
 
   input  logic [3:0]           column_valid,
   input  logic [3:0][31:0]     column_mask,
@@ -67,9 +68,10 @@ module top_lane_out (
 
   // CHECKS
   // Every column that merged must carry the tag of the spine's OR, or rows of
-  // two loads were granted in one cycle.
+  // two loads were granted in one cycle. Tiles and the top shift on opposite
+  // edges, so this holds in functional mode only.
   for (genvar c = 0; c < 4; c++) begin : g_check
-    column_same_tag: assert property (@(posedge clk) disable iff (!rst_n) column_valid[c] |-> column_tag[c] == merge_tag);
+    column_same_tag: assert property (@(posedge clk) disable iff (!rst_n || test_mode) column_valid[c] |-> column_tag[c] == merge_tag);
   end
 
 endmodule
