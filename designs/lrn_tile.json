@@ -10,12 +10,23 @@
   "bench": {
     "top": "lrn_tb",
     "files": ["rtl/top_regs.sv", "rtl/top_column.sv", "rtl/top_scoreboard.sv", "rtl/top_lane_out.sv", "rtl/lrn_top.sv",
-              "model/lrn_model.sv", "tb/lrn_tb.sv"],
+              "model/lrn_model.sv", "tb/lrn_traffic.sv", "tb/lrn_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=subword",
+      "+test=stalls",
+      "+test=errors",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=latency",
+      "+test=shift"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lrn_model.sv",

@@ -15,11 +15,22 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lrn_tb",
-    "files": ["model/lrn_model.sv", "tb/lrn_tb.sv"],
+    "files": ["model/lrn_model.sv", "tb/lrn_traffic.sv", "tb/lrn_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=subword",
+      "+test=stalls",
+      "+test=errors",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=latency",
+      "+test=shift"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lrn_model.sv",

@@ -878,8 +878,8 @@ Rules:
 
 * A row taken at edge ``k`` into an empty queue is in R2 from edge ``k+1``
   and in R3 from edge ``k+2``.
-* R3 loads when it is empty or ``vec_ready`` is 1. R2 holds whenever R3
-  holds.
+* R3 loads when it is empty or ``vec_ready`` is 1. A full R2 holds its row
+  whenever R3 holds. An empty R2 takes the queue head even while R3 holds.
 * The top raises ``vec_ready`` only for a row that it granted. With R3
   empty, ``vec_ready`` has no effect.
 * ``vec_*`` and ``vec_next_*`` come straight from registers.
