@@ -1,5 +1,9 @@
-include = "signoff/lrn_tile.limits.toml"
+include = ["signoff/lrn_tile.limits.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_tile.json"
+
+# Each workload is its own run: -D workload=shift for shift power and IR
+[vars]
+workload = "func"
 
 [files]
 synth = "build/lrn_tile/synth.v"
