@@ -1,5 +1,8 @@
-# CLOCK
+# CLOCKS
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The APB flops get no clock in capture and the tester holds the bus idle, so the bus is timed against a virtual
+# clock of the APB period. What remains is the combinational read path from address to read data.
+create_clock -name apb_clk -period 10000
 
 # TEST CONTROLS
 # Capture: test_mode is high and scan_en low, so the core flops load D on one core_clk pulse and the APB flops get no
@@ -20,11 +23,21 @@ set outside [at_mean_arrival core_clk]
 set arrival 0
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
 
-# APB AND TEST PORTS, WEST EDGE
-# With no APB clock in capture these are timed against the core clock as plain control ports.
-set west_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+# APB PORTS, WEST EDGE
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -max 400 $apb_inputs
+set_input_delay -clock apb_clk -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_clk -max 400 $apb_outputs
+set_output_delay -clock apb_clk -min 0 $apb_outputs
+
+# TEST PORTS, WEST EDGE
+set west_inputs [get_ports scan_in[*]]
 set_input_delay {*}$outside -max 400 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set west_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[*]}]
+# Each tile's scan_in reaches only the SI pins of its scan flops, which scan_en, held low here, deselects. The
+# tile's timing view cannot carry that condition, so setup is not checked into those pins. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in[*]] -to [get_pins u_tile*/scan_in[*]]
+set west_outputs [get_ports scan_out[*]]
 set_output_delay {*}$outside -max 400 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs

@@ -27,6 +27,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # TEST PORTS, WEST EDGE
 set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+# Outside shift, each tile's scan_in reaches only the SI pins of its scan flops, which scan_en deselects. The
+# tile's timing view cannot carry that condition, so setup on the core clock is not checked into those pins.
+# Hold, and both checks on the scan clock, stay.
+set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_in[*]] -to [get_pins u_tile*/scan_in[*]]
 set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # The top's registers shift on the falling edge of scan_clk, so the shift budgets add that edge's mean arrival at

@@ -28,6 +28,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # The chains are quiet here, so scan_in and scan_out are timed as control ports.
 set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+# Each tile's scan_in reaches only the SI pins of its scan flops, which scan_en, held low here, deselects. The
+# tile's timing view cannot carry that condition, so setup is not checked into those pins. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in[*]] -to [get_pins u_tile*/scan_in[*]]
 set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 

@@ -7,7 +7,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with port_drivers set to 0, so that the chip does not count the driver twice.
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # BANK INTERFACES, SOUTH AND NORTH EDGES

@@ -16,6 +16,11 @@ source /opt/signoff/sdc.tcl
 set outside [list -clock scan_clk]
 set arrival [mean_clock_arrival scan_clk]
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
+# Every tile register takes SI whenever scan_clk reaches it: its selector opens the scan branch only while scan_en
+# is high, and the closing pulse with scan_en low reaches no register. A bank row into a tile is therefore never
+# captured in shift, so these paths are not checked here. They are timed in func and capture.
+set_false_path -from $bank_inputs -to [get_pins {u_tile*/bank_valid u_tile*/bank_data[*] u_tile*/bank_sel[*] u_tile*/bank_mask[*]
+    u_tile*/bank_tag[*] u_tile*/bank_size[*] u_tile*/bank_signed}]
 
 # APB PORTS, WEST EDGE
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

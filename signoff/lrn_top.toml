@@ -1,2 +1,58 @@
-include = "signoff/lrn_top.limits.toml"
+include = ["signoff/lrn_top.limits.toml", "signoff/lrn_top.bumps.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_top.json"
+
+# Each workload is its own run: -D workload=shift for shift power and IR
+[vars]
+workload = "func"
+
+[files]
+synth = "build/lrn_top/synth.v"
+def = "build/lrn_top/finish.def"
+gds = "build/lrn_top/lrn_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrn_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrn_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lrn_top_capture.sdc"]
+
+[[macro]]
+name = "lrn_tile"
+lef = "build/lrn_tile/lrn_tile.lef"
+gds = "build/lrn_tile/lrn_tile.gds"
+lib = { slow = "build/lrn_tile/views/lrn_tile_slow.lib", typical = "build/lrn_tile/views/lrn_tile_typical.lib", fast = "build/lrn_tile/views/lrn_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_in[37]", "scan_in[38]", "scan_in[39]",
+         "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and are stitched into chains 32 to 39 after the first placement; the RTL ties those outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets into the two-flop synchronizers u_core_rst and u_apb_rst"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n", "test_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_rst_n replaces both synchronized resets while test_mode is 1, and the tester holds it and both resets released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable_req", "u_regs.access_req", "u_regs.enable_ack", "u_regs.access_ack", "u_regs.core_alive", "u_regs.err"]
+reason = "request, acknowledge, core-alive and sticky error levels cross through the sync_2ff instances of u_regs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_enable", "u_regs.held_configure", "u_regs.held_index", "u_regs.held_write", "u_regs.held_clear", "u_regs.held_bank", "u_regs.held_stalls", "u_regs.read_data"]
+reason = "held data, stable while its request or acknowledge is outstanding and read only after the synchronized handshake"

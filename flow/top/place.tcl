@@ -174,4 +174,44 @@ close $file
 
 # SPINE CONGESTION
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose -congestion_report_file $build/reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/place_congestion.rpt \
+    -guide_file $build/place.guide
+
+# Global routes that cross each cut inside the spine, by horizontal layer, against the layer's tracks there.
+set horizontal {}
+foreach layer {M2 M4 M6} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [llength [lmap y [$grid getGridY] {
+        if {$y <= $spine_bottom || $y >= $spine_top} continue
+        set y
+    }]]
+    dict set horizontal $layer $tracks
+}
+set crossings {}
+set file [open $build/place.guide]
+while {[gets $file line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+        set net $line
+    } elseif {[llength $line] == 5} {
+        lassign $line x1 y1 x2 y2 layer
+        if {![dict exists $horizontal $layer]} continue
+        set y [expr {($y1 + $y2) / 2}]
+        if {$y <= $spine_bottom || $y >= $spine_top} continue
+        foreach cut $cuts {
+            if {$x1 < $cut && $x2 > $cut} {
+                dict set crossings $cut $layer $net 1
+            }
+        }
+    }
+}
+close $file
+set file [open $build/reports/place_spine_routes.txt w]
+foreach cut $cuts {
+    set line [format "cut at x %.1f um:" [expr {$cut / double($dbu)}]]
+    foreach layer [dict keys $horizontal] {
+        set used [expr {[dict exists $crossings $cut $layer] ? [dict size [dict get $crossings $cut $layer]] : 0}]
+        append line [format " %s %d of %d tracks," $layer $used [dict get $horizontal $layer]]
+    }
+    puts $file [string trimright $line ,]
+}
+close $file

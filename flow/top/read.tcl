@@ -1,5 +1,5 @@
 set build $::env(TOP_BUILD)
-set_thread_count 4
+set_thread_count 8
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
@@ -29,7 +29,11 @@ if {$stage_input eq "netlist"} {
 } else {
     read_db $build/$stage_input.odb
 }
-read_sdc $::env(TOP_FLOW_SDC)
+# A stage may time one sign-off mode in place of the flow's constraints.
+if {![info exists sdc]} {
+    set sdc $::env(TOP_FLOW_SDC)
+}
+read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,48 @@
+set stage_input place
+source [file join [file dirname [info script]] read.tcl]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CLOCK WIRES
+# The kit's clock wire value is far above that of M5, on which the trees run.
+set_wire_rc -clock -layer M5
+
+# CLOCK TREES
+# The tree builder balances each selector's branch with the delay behind it: the tiles' own insertion, read from
+# their timing views, and the top's register tree behind u_core_clk. SLVT buffers keep the insertion short.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays now count from the registers' mean clock arrival.
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+
+# REPAIR
+# Hold is repaired at both corners with test_mode and scan_en free, so shift paths are repaired with the functional
+# ones. A margin of 5 ps covers extraction: a margin of 10 ps padded some 2,300 ends between the tiles' lane outputs
+# and the column merge registers, and put the hold buffers over their share of the area.
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build/reports
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.txt
+report_clock_skew -include_internal_latency > $build/reports/cts_skew.txt
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock \
+        > $build/reports/cts_setup_$corner.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock \
+        > $build/reports/cts_hold_$corner.txt
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_cell_usage
+
+write_db $build/cts.odb
