@@ -1,0 +1,58 @@
+# L1 load-return network: RTL, benches, both levels' flows and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+# LEVELS
+include flow/tile.mk
+include flow/top.mk
+
+# TOOLS
+include tools/tools.mk
+include tools/top.mk
+include tools/unit.mk
+include tools/checks.mk
+include tools/chain_sim.mk
+include tools/eqcheck.mk
+
+# OWN CHECKS
+include scripts/checks.mk
+
+# BENCH AND FUNCTION
+# The top bench tests every tile where it stands; mutants and coverage draw over all modules from the top's run.
+CI_OUT := build/signoff/ci
+.PHONY: bench function
+bench:
+	signoff run signoff/lrn_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lrn_top.bench
+	signoff run signoff/lrn_tile.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lrn_tile.bench
+
+function:
+	signoff run signoff/lrn_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/lrn_top
+	signoff run signoff/lrn_tile.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lrn_tile
+
+# EARLY SIGN-OFF OF THE TOP
+# CI does not place the top, so its constraints are held early against the synthesized netlist.
+.PHONY: top-early-synth
+top-early-synth: $(TOP)/synth.v
+	signoff run signoff/lrn_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/lrn_top.early
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed tile is held to its targets; a top with a flipped tile must fail the same check.
+FLOORPLAN_CASE_LEFS := tests/cases/floorplan_tile_outline.lef \
+    $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+.PHONY: floorplan-check
+floorplan-check: $(TILE)/place.def
+	python3 scripts/check_floorplan.py lrn_tile
+	! python3 scripts/check_floorplan.py lrn_top --def tests/cases/floorplan_top_flipped_tile.def \
+	    --chains tests/cases/floorplan_top_flipped_tile_chains.txt $(addprefix --lef ,$(FLOORPLAN_CASE_LEFS))
+
+# CONTINUOUS INTEGRATION
+# Make stops at the first failing step, so reaching the last line means that every step passed.
+CI_STEPS := function unit tile-ci eqcheck-cases top-early-synth floorplan-check
+.PHONY: ci
+ci:
+	@for step in $(CI_STEPS); do \
+	    echo "== ci: $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
