@@ -18,6 +18,9 @@ include tools/eqcheck.mk
 # OWN CHECKS
 include scripts/checks.mk
 
+# PROTOCOL MODELS (outside CI)
+include protocol/protocol.mk
+
 # BENCH AND FUNCTION
 # The top bench tests every tile where it stands; mutants and coverage draw over all modules from the top's run.
 CI_OUT := build/signoff/ci

@@ -281,7 +281,10 @@ Rules:
   ``lane_valid`` is 1.
 * While ``lane_valid`` is 1, lanes outside ``lane_mask`` are zero.
 * A write may have an empty ``lane_mask``, when every row merged into it had
-  an empty mask.
+  an empty mask. The banks must not send such rows in normal traffic: each row
+  carries at least one lane that its load still expects. A row with an empty
+  mask can outlive its load, and is then dropped with TAG_FREE or counted for
+  the tag's next load.
 * Each write carries rows of exactly one load. Lanes of one load may arrive
   over several writes, in the order their rows reach the top.
 
@@ -593,8 +596,9 @@ where it sets an ERR bit, ``irq`` follows if the bit is enabled.
        allows an allocation at edge ``e+1``.
      - none
    * - ``CTRL.ENABLE`` 0
-     - Banks see ready 0 and stall, rows already taken are written, loads
-       are still allocated and retire.
+     - Banks see ready 0 and stall, rows already taken are written, and loads
+       are still allocated. A load whose rows were not all taken retires only
+       after ENABLE is set again.
      - none
    * - A load's rows never all arrive
      - The load never retires, and the loads behind it wait. Lane writes of
@@ -638,6 +642,9 @@ First cycle after a reset ends:
   core copy of ENABLE has been sent again. A row offered in the first cycle
   with ready 1 is taken. Because ready also waits for ENABLE, a tile whose
   synchronizer releases one cycle before the top's never takes a row early.
+* ``STALLS[i]`` counts from the cycle that starts at the edge at which tile
+  ``i``'s synchronizer releases. A bank that holds its row through the
+  release is counted from that cycle on, for as long as its ready stays 0.
 * Seen from APB, core-register accesses still answer with ``pslverr`` 1
   until the core has taken a fresh copy of CTRL and the APB domain has seen
   it (bound above).

@@ -642,34 +642,32 @@ the grid is frozen.
 Protocol models
 ---------------
 
-The scoreboard protocol is model-checked in two small Murphi models, kept
-in ``protocol/`` and run by ``make model`` outside CI. Both run at the
-smallest size at which requests collide: two tiles in one column, two lanes,
-a ring of four tags, a queue of two and one-bit data.
+The scoreboard protocol is model-checked in two small Murphi models, kept in
+``protocol/`` and run by ``make model`` outside CI. Their contents, sizes, run
+times and what they leave out are in the protocol notes
+(``doc/protocol.rst``).
 
-* The message model has the issuer, the banks, the merge and the scoreboard
-  exchanging allocations, rows, lane writes and retires. A message that a
-  state does not expect is an error.
-* The pipeline model steps the select, merge and scoreboard cycle by cycle,
-  with the queue, R2, R3, the grant flops, R4, R5 and the scoreboard's
-  tables, and only the stalls of this specification (R3 hold, R2 hold,
-  queue full, scoreboard full). It has no bypass because the design has
-  none.
+* The message model (3 tags, 2 tiles, 2 lanes) takes allocation, rows, the
+  select, lane writes and retires as separate steps in any order. A message
+  that a state does not expect is an error.
+* The pipeline model (3 tags, 2 columns) steps the queue, R2, R3, the grant
+  flops, R4 and the scoreboard's tables cycle by cycle, with core reset in any
+  cycle and the tile and top synchronizers releasing a cycle apart.
 
-Both check four properties:
+Both check ownership of lanes, data, retire order and deadlock, and both pass
+with legal traffic. The decisions they forced are rules of this
+specification:
 
-* Every expected lane of a load is written by the row that owns it, and a
-  second claim raises its flag (ownership).
-* After a load retires in legal traffic, each lane of its destination holds
-  the word of the row that owns it (data).
-* Loads retire in allocation order, never before all their expected lanes
-  are written, and never twice (order).
-* Once all rows of the loads in flight have been offered, every load
-  retires (deadlock).
-
-The models have not been run for this revision. Their findings, the choices
-their writer had to make, and what each model leaves out are added here, and
-each counterexample becomes a bench case.
+* Reset forces the R2 and R3 clock-gate enables open. With the gates closed, a
+  row held in a stalled R3 is dropped after reset, and a row held in R2 behind
+  it is merged into the first load issued after reset.
+* A row merged for a tag that retired at the last edge, or that was allocated
+  again at the last edge, leaves the done masks alone and raises LANE_EXTRA.
+  Without this guard its lanes are counted for the tag's next load.
+* Every row carries at least one lane that its load still expects. A row with
+  an empty mask can outlive its load, and is then dropped with TAG_FREE or
+  counted for the tag's next load.
+* The banks and the issuer forget the loads issued before a core reset.
 
 Verification
 ------------
