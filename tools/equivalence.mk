@@ -35,11 +35,11 @@ eqcheck_run = cd -P $(1) || exit 1; rm -f status run.log report.json; status=0; 
 eqcheck_verdict = sed -n "s/^.*\] Verdict: /$(2): /p" $(1)/run.log; echo "$(2): exit $$(cat $(1)/status)"
 eqcheck_passed = test "$$(cat $(1)/status)" = 0 && grep -q "\] Verdict: EQUIVALENT (exit 0)" $(1)/run.log
 
-.PHONY: tile-eqcheck tile-final-eqcheck top-eqcheck eqcheck-cases
+.PHONY: tile-equiv tile-final-equiv top-equiv equiv-cases
 
 # TILE
 # The placed netlist, with its scan chains stitched, against the tile's RTL.
-tile-eqcheck: $(TILE)/place.v
+tile-equiv: $(TILE)/place.v
 	$(call eqcheck_reference,$(EQ)/lrn_tile,lrn_tile,$(RTL_lrn_tile))
 	$(call eqcheck_stages,$(EQ)/lrn_tile,lrn_tile,$(RTL_lrn_tile))
 	python3 tools/eqcheck_job.py --top lrn_tile --netlist $< --folder $(EQ)/lrn_tile --clock clk --hints stages \
@@ -49,7 +49,7 @@ tile-eqcheck: $(TILE)/place.v
 	@$(call eqcheck_passed,$(EQ)/lrn_tile) || (tail -20 $(EQ)/lrn_tile/run.log; exit 1)
 
 # The final netlist, which the top instantiates, with the reference and stages of the placed one.
-tile-final-eqcheck: $(TILE)/lrn_tile.v tile-eqcheck
+tile-final-equiv: $(TILE)/lrn_tile.v tile-equiv
 	rm -rf $(EQ)/lrn_tile_final && mkdir -p $(EQ)/lrn_tile_final
 	cp -r $(EQ)/lrn_tile/in $(EQ)/lrn_tile_final/
 	python3 tools/eqcheck_job.py --top lrn_tile --netlist $< --folder $(EQ)/lrn_tile_final --clock clk \
@@ -61,7 +61,7 @@ tile-final-eqcheck: $(TILE)/lrn_tile.v tile-eqcheck
 # TOP
 # Each tile is a box, compared at its pins, so the top's proof holds for the chip together with the tile's own.
 # The stages did not shorten this proof, so none are written.
-top-eqcheck: $(TOP)/lrn_top.v
+top-equiv: $(TOP)/lrn_top.v
 	$(call eqcheck_reference,$(EQ)/lrn_top,lrn_top,$(RTL_lrn_top),--blackbox lrn_tile)
 	python3 tools/eqcheck_job.py --top lrn_top --netlist $< --folder $(EQ)/lrn_top \
 	    --clock core_clk --clock apb_clk --clock scan_clk $(EQCHECK_JOB)
@@ -82,13 +82,13 @@ python3 tools/eqcheck_job.py --top lrn_tile --netlist $(2) --folder $(EQ_CASES)/
     $(EQCHECK_JOB) --budget $(3)
 $(call eqcheck_run,$(EQ_CASES)/$(1))
 @$(call eqcheck_verdict,$(EQ_CASES)/$(1),$(1))
-@if $(call eqcheck_passed,$(EQ_CASES)/$(1)); then echo "eqcheck-cases: $(1) passed"; exit 1; fi
+@if $(call eqcheck_passed,$(EQ_CASES)/$(1)); then echo "equiv-cases: $(1) passed"; exit 1; fi
 endef
 
-eqcheck-cases: tile-eqcheck
+equiv-cases: tile-equiv
 	@mkdir -p $(EQ_CASES)
-	sed -f tests/cases/eqcheck_broken_gate.sed $(TILE)/place.v > $(EQ_CASES)/broken_gate.v
-	@if cmp -s $(TILE)/place.v $(EQ_CASES)/broken_gate.v; then echo "eqcheck-cases: the sed script changed nothing"; \
+	sed -f tests/cases/equiv_broken_gate.sed $(TILE)/place.v > $(EQ_CASES)/broken_gate.v
+	@if cmp -s $(TILE)/place.v $(EQ_CASES)/broken_gate.v; then echo "equiv-cases: the sed script changed nothing"; \
 	    exit 1; fi
 	$(call eqcheck_case,broken_gate,$(EQ_CASES)/broken_gate.v,$(EQCHECK_BUDGET))
 	test "$$(cat $(EQ_CASES)/broken_gate/status)" = 1
@@ -100,4 +100,4 @@ eqcheck-cases: tile-eqcheck
 	if python3 tools/eqcheck_job.py --top lrn_tile --netlist $(EQ_CASES)/missing/place.v --folder $(EQ_CASES)/missing \
 	    --clock clk $(EQCHECK_JOB) 2> $(EQ_CASES)/missing/refusal.log; then exit 1; fi
 	@sed "s/^/missing: /" $(EQ_CASES)/missing/refusal.log
-	@echo "eqcheck-cases: 3 bad inputs fail"
+	@echo "equiv-cases: 3 bad inputs fail"
