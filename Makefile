@@ -13,7 +13,7 @@ include tools/top.mk
 include tools/unit.mk
 include tools/checks.mk
 include tools/chain_sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -51,7 +51,7 @@ floorplan-check: $(TILE)/place.def
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first failing step, so reaching the last line means that every step passed.
-CI_STEPS := function unit tile-ci eqcheck-cases top-early-synth floorplan-check
+CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check
 .PHONY: ci
 ci:
 	@for step in $(CI_STEPS); do \
