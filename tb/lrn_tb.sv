@@ -137,7 +137,6 @@ module lrn_tb;
   longint       lane_write_count;
   longint       rows_count [TILES];
   longint       stalls_count [TILES];
-  longint       stalls_unsure [TILES];
   longint       backpressure_cycles;
   longint       full_cycles;
   longint       last_retire_cycle;
@@ -187,9 +186,8 @@ module lrn_tb;
     retired_count    = 0;
     lane_write_count = 0;
     for (int bank = 0; bank < TILES; bank++) begin
-      rows_count[bank]    = 0;
-      stalls_count[bank]  = 0;
-      stalls_unsure[bank] = 0;
+      rows_count[bank]   = 0;
+      stalls_count[bank] = 0;
     end
   endfunction
 
@@ -203,10 +201,10 @@ module lrn_tb;
       pre_row[bank].tag   = bank_tag[bank];
       pre_row[bank].size  = bank_size[bank];
       pre_row[bank].sign  = bank_signed[bank];
+      // STALLS counts from the cycle that starts at the synchronizer's release edge
       if (rst_n && bank_valid[bank] && !bank_ready[bank]) begin
-        stalls_count[bank]++;
-        if (cycle - release_cycle < 6)
-          stalls_unsure[bank]++;
+        if (cycle - release_cycle >= 2)
+          stalls_count[bank]++;
         if (enable_must_be_on())
           backpressure_cycles++;
       end
@@ -620,11 +618,8 @@ module lrn_tb;
     expect_read(ADDR_LANE_WRITES, 32'(lane_write_count));
     for (int bank = 0; bank < TILES; bank++)
       expect_read(ADDR_ROWS + 12'(4 * bank), 32'(rows_count[bank]));
-    for (int bank = 0; bank < TILES; bank++) begin
-      apb_access(1'b0, ADDR_STALLS + 12'(4 * bank), traffic.random32());
-      if (longint'(apb_rdata) > stalls_count[bank] || longint'(apb_rdata) < stalls_count[bank] - stalls_unsure[bank])
-        fail($sformatf("STALLS[%0d] reads %0d, expected %0d (less up to %0d)", bank, apb_rdata, stalls_count[bank], stalls_unsure[bank]));
-    end
+    for (int bank = 0; bank < TILES; bank++)
+      expect_read(ADDR_STALLS + 12'(4 * bank), 32'(stalls_count[bank]));
   endtask
 
   task automatic apb_monitor();
@@ -885,6 +880,39 @@ module lrn_tb;
     wait_quiet();
   endtask
 
+  // ERR is read after every row, because ALIGN is one sticky bit for all
+  // tiles. With a probe lane only that lane takes the offset, so a lane whose
+  // own test is broken cannot hide behind another misaligned lane.
+  task automatic align_probe(int tile, bit [1:0] size, int offset, int probe_lane);
+    bit [3:0]  tag;
+    bit [31:0] lanes;
+    bit        bad;
+    row_t      row;
+    lanes = traffic.random32() | 32'h1;
+    if (probe_lane >= 0)
+      lanes[probe_lane] = 1'b1;
+    issue_load(lanes, traffic.pick_dest(), tag);
+    row = traffic.blank_row(tag, size, 1'(traffic.random32()));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        if (probe_lane < 0 || lane == probe_lane)
+          traffic.place_lane(row, lane, traffic.random_below(8), offset);
+        else
+          traffic.place_lane(row, lane, traffic.random_below(8), traffic.aligned_offset(size));
+      end
+    end
+    bad = misaligned(row);
+    traffic.send_row(tile, row, 0);
+    while (traffic.bank_fifo[tile].size() != 0 || bank_valid[tile])
+      core_wait(1);
+    apb_access(1'b0, ADDR_ERR, traffic.random32());
+    if (apb_err || apb_rdata !== {27'd0, model.err_set} || model.err_set != 5'(bad))
+      fail($sformatf("tile %0d size %0d offset %0d lane %0d: ERR reads %08x, expected ALIGN %b",
+                     tile, size, offset, probe_lane, apb_rdata, bad));
+    if (bad)
+      apb_write(ADDR_ERR, 32'h1);
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint retired_start;
@@ -986,36 +1014,15 @@ module lrn_tb;
     expect_error_bits(5'b00001, "size and offset table");
     clear_errors();
 
-    // one row at a time: which shapes count as misaligned
-    for (int shape = 0; shape < 8; shape++) begin
-      bit [1:0] size;
-      int       offset;
-      bit       bad;
-      case (shape)
-        0: begin size = 2'd1; offset = 1; bad = 1'b1; end
-        1: begin size = 2'd1; offset = 3; bad = 1'b1; end
-        2: begin size = 2'd2; offset = 2; bad = 1'b1; end
-        3: begin size = 2'd3; offset = 0; bad = 1'b1; end
-        4: begin size = 2'd1; offset = 2; bad = 1'b0; end
-        5: begin size = 2'd0; offset = 3; bad = 1'b0; end
-        6: begin size = 2'd2; offset = 0; bad = 1'b0; end
-        default: begin size = 2'd2; offset = 1; bad = 1'b0; end
-      endcase
-      issue_load(32'h0000_0F00, 8'(90 + shape), tag);
-      row = traffic.blank_row(tag, size, 1'(shape % 2));
-      for (int lane = 8; lane < 12; lane++)
-        traffic.place_lane(row, lane, traffic.random_below(8), shape == 3 ? traffic.random_below(4) : offset);
-      // shape 7 has its only misaligned offset on an unmasked lane
-      if (shape == 7) begin
-        for (int lane = 8; lane < 12; lane++)
-          row.sel[5 * lane +: 2] = 2'd0;
-        row.sel[5 * 20 +: 2] = 2'd1;
+    // every tile, row by row: each size and offset, then one misaligned lane at a time
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int shape = 0; shape < 13; shape++)
+        align_probe(tile, 2'(shape / 4), shape % 4, -1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        align_probe(tile, 2'd2, 1, lane);
+        align_probe(tile, 2'd2, 2, lane);
+        align_probe(tile, 2'd1, 1, lane);
       end
-      traffic.send_row(shape, row, 0);
-      wait_quiet();
-      expect_error_bits(bad ? 5'b00001 : 5'b00000, $sformatf("shape %0d", shape));
-      if (bad)
-        clear_errors();
     end
 
     // random traffic with misaligned rows
@@ -1145,6 +1152,22 @@ module lrn_tb;
     expect_read(ADDR_ID | 12'h1, ID_VALUE);
     apb_write(ADDR_CTRL, 32'h1);
 
+    // a CTRL write while the previous value is still crossing must reach the core too
+    for (int gap = 0; gap < 6; gap++) begin
+      apb_write(ADDR_CTRL, 32'h0);
+      repeat (gap) @(posedge apb_clk);
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_enabled();
+      check_status();
+      apb_write(ADDR_CTRL, 32'h1);
+      repeat (gap) @(posedge apb_clk);
+      apb_write(ADDR_CTRL, 32'h0);
+      #(enable_bound);
+      check_status();
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_enabled();
+    end
+
     // read-only registers ignore writes
     apb_write(ADDR_ID, 32'h0);
     apb_write(ADDR_STATUS, '1);
@@ -1215,17 +1238,19 @@ module lrn_tb;
     apb_write(ADDR_CTRL, 32'h1);
     wait_enabled();
 
-    // mid-cycle reset while streaming, with a load and a row waiting through it
+    // mid-cycle reset while streaming, with a load and a row on every bank waiting through it
     traffic.issue_gap_pct = 0;
     traffic.bank_gap_pct  = 0;
     traffic.start(STYLE_STREAM, MASKS_FULL, 100000);
     core_wait(150);
     core_reset_assert(1'b1);
     traffic.auto_loads = 0;
-    traffic.add_plan(32'h0000_000F, STYLE_NONE);
-    row = traffic.word_row(4'd0, 32'h0000_000F);
-    traffic.preset_rows.push_back(row);
-    traffic.send_row(0, row, 0);
+    traffic.add_plan('1, STYLE_NONE);
+    for (int bank = 0; bank < TILES; bank++) begin
+      row = traffic.word_row(4'd0, traffic.lane_range(4 * bank, 4 * bank + 3));
+      traffic.preset_rows.push_back(row);
+      traffic.send_row(bank, row, 0);
+    end
     core_wait(60);
     apb_access(1'b0, ADDR_RETIRED, traffic.random32());
     apb_write(ADDR_ERR, 32'h1F);
@@ -1356,6 +1381,7 @@ module lrn_tb;
   endtask
 
   task automatic test_shift();
+    bit [3:0] tag;
     start_up();
     traffic.issue_gap_pct = 0;
     traffic.bank_gap_pct  = 0;
@@ -1373,6 +1399,34 @@ module lrn_tb;
     #5;
     test_mode = 1'b1;
     #5;
+
+    // capture from the functional state: the closing scan_clk pulse moves no
+    // flop, and each core_clk pulse takes one load
+    tag = ld_tag;
+    if (tag !== model.ld_tag() || ld_ready !== 1'b1)
+      fail($sformatf("ld_tag %0d ld_ready %b on entering test mode, expected %0d and 1", tag, ld_ready, model.ld_tag()));
+    ld_valid = 1'b1;
+    ld_mask  = '0;
+    ld_dest  = 8'd200;
+    #5;
+    scan_clk = 1'b1;
+    #(0.5 * SCAN_PERIOD);
+    scan_clk = 1'b0;
+    #5;
+    if (ld_tag !== tag)
+      fail($sformatf("ld_tag moved from %0d to %0d on the scan_clk pulse before capture", tag, ld_tag));
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      core_clk = 1'b1;
+      #(0.5 * core_period);
+      core_clk = 1'b0;
+      #5;
+      tag++;
+      if (ld_tag !== tag)
+        fail($sformatf("ld_tag %0d after capture pulse %0d, expected %0d", ld_tag, pulse, tag));
+      ld_dest++;
+    end
+    ld_valid = 1'b0;
+
     for (int pattern = 0; pattern < 5; pattern++) begin
       scan_en = 1'b1;
       #5;
