@@ -292,7 +292,7 @@ Findings and decisions
 Counterexamples and bench cases
 -------------------------------
 
-Each counterexample becomes a case in the top bench run named below. The
+Each counterexample is a case in the top bench run named below. The
 traces are in ``build/protocol/NAME.log`` after ``make model``.
 
 .. list-table::
@@ -307,7 +307,7 @@ traces are in ``build/protocol/NAME.log`` after ``make model``.
        at the same edge. The rows reach R3 in one cycle, so the tag 1 row
        waits. Core reset is asserted in that cycle. After the release the
        held row (tag 1, now free) is granted for dropping.
-     - Core reset alone: assert ``rst_n`` while a younger load's row waits
+     - ``core_reset`` run: assert ``rst_n`` while a younger load's row waits
        in R3. After the release, ERR stays 0 and the first lane write
        belongs to a load issued after the release.
    * - 2
@@ -315,7 +315,7 @@ traces are in ``build/protocol/NAME.log`` after ``make model``.
        R2. A load is issued in the first cycle after the release and gets
        tag 0. The held tag 1 row is dropped, then the held tag 0 row moves
        to R3, is granted and is merged into the new load's lane 0.
-     - Core reset alone: tile 0 holds load 1's row in R3 and load 0's row in
+     - ``core_reset`` run: tile 0 holds load 1's row in R3 and load 0's row in
        R2 while tile 1's load 0 row is granted. Reset, then issue a load in
        the first cycle ``ld_ready`` is 1. Its lanes carry its own data, and
        it retires only after its own rows.
@@ -324,7 +324,7 @@ traces are in ``build/protocol/NAME.log`` after ``make model``.
        is allocated and retires in the cycle in which the row is granted,
        load 1 is allocated, and tag 0 is allocated again at the next edge,
        one edge before the row's lane write.
-     - Errors: fill the scoreboard, complete the head with a row from its
+     - ``errors`` run: fill the scoreboard, complete the head with a row from its
        owner (taken at edge k), and have another bank send a duplicate of
        that lane (taken at edge k+3), with ``ld_valid`` held high so that
        the tag is allocated again at edge k+6. LANE_EXTRA is set and the new
@@ -332,11 +332,11 @@ traces are in ``build/protocol/NAME.log`` after ``make model``.
    * - 4
      - A load with an empty mask, a bank row with an empty mask for it, and
        the load retires while the row is still in the tile.
-     - Errors: send a row with an empty mask after its load retired. It sets
+     - ``errors`` run: send a row with an empty mask after its load retired. It sets
        TAG_FREE, or, if the tag is in use again, gives a lane write with an
        empty ``lane_mask`` and no ERR bit.
 
-The errors run should also cover finding 5: a bank that does not own a lane
+The ``errors`` run also covers finding 5: a bank that does not own a lane
 writes it first, the load retires with that data, and the owner's late row
 sets TAG_FREE.
 

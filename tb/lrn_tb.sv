@@ -571,12 +571,13 @@ module lrn_tb;
       fail($sformatf("read %03x gave %08x, expected %08x", address, apb_rdata, expected));
   endtask
 
-  task automatic expect_err();
+  task automatic expect_err(string scenario = "");
     bit [4:0] unsure;
     unsure = model.err_unsure;
     apb_access(1'b0, ADDR_ERR, traffic.random32());
     if (apb_rdata[31:5] != '0 || ((apb_rdata[4:0] ^ model.err_set) & ~unsure) != '0)
-      fail($sformatf("ERR reads %08x, expected %02x (bits %02x either way)", apb_rdata, model.err_set, unsure));
+      fail($sformatf("%sERR reads %08x, expected %02x (bits %02x either way)",
+                     scenario == "" ? "" : {scenario, ": "}, apb_rdata, model.err_set, unsure));
   endtask
 
   function automatic longint counter_now(bit [11:0] address);
@@ -790,6 +791,43 @@ module lrn_tb;
     tag = traffic.last_tag;
   endtask
 
+  task automatic wait_taken(int bank);
+    longint start;
+    start = cycle;
+    while (traffic.bank_fifo[bank].size() != 0 || bank_valid[bank]) begin
+      core_wait(1);
+      if (cycle - start > 200) begin
+        fail($sformatf("bank%0d row not taken within 200 cycles", bank));
+        break;
+      end
+    end
+  endtask
+
+  // Empty loads retire on their own, so this moves ld_tag on without traffic.
+  task automatic advance_tail(bit [3:0] target);
+    bit [3:0] tag;
+    for (int index = 0; index < ENTRIES && model.tail != target; index++)
+      issue_load('0, 8'(220 + index), tag);
+    if (model.tail != target)
+      fail($sformatf("ld_tag did not reach %0d", target));
+  endtask
+
+  // The load's own row is the bank's next row after rows_before, and the
+  // retire may come no sooner than five cycles after that row is taken.
+  task automatic expect_retire_after(bit [3:0] tag, int bank, longint rows_before, string scenario);
+    longint start;
+    start = cycle;
+    while (!(ret_valid === 1'b1 && ret_tag == tag)) begin
+      core_wait(1);
+      if (cycle - start > 500) begin
+        fail($sformatf("%s: tag %0d did not retire within 500 cycles", scenario, tag));
+        return;
+      end
+    end
+    if (rows_count[bank] <= rows_before || cycle < pre_accept_cycle[bank] + 5)
+      fail($sformatf("%s: tag %0d retired in cycle %0d, ahead of its own row on bank%0d", scenario, tag, cycle, bank));
+  endtask
+
   task automatic start_up();
     #0.2;
     rst_n          = 1'b0;
@@ -816,7 +854,18 @@ module lrn_tb;
   task automatic expect_error_bits(bit [4:0] bits, string scenario);
     if (model.err_set != bits)
       fail($sformatf("%s: the model flags %02x, the case was built for %02x", scenario, model.err_set, bits));
-    expect_err();
+    expect_err(scenario);
+  endtask
+
+  // A core register that answers with pslverr reads 0, which would pass any
+  // check of ERR against 0, so wait until the core answers.
+  task automatic wait_core_registers();
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_access(1'b0, ADDR_STATUS, traffic.random32());
+      if (!apb_err)
+        return;
+    end
+    fail("core registers still answer with pslverr");
   endtask
 
   task automatic clear_errors();
@@ -1096,7 +1145,97 @@ module lrn_tb;
 
   task automatic test_errors();
     bit [3:0] tag;
+    bit [3:0] head_tag;
+    int       previous;
+    longint   taken;
+    longint   rows_before;
     start_up();
+
+    // tag allocated again under a granted row
+    // The head and 15 empty loads behind it fill the scoreboard. The head is
+    // completed by a row taken at edge k, a stray copy of one of its lanes is
+    // taken at k+3 and granted in the head's retire cycle, and ld_valid is
+    // held so that the head's tag is allocated again at k+6, one edge before
+    // the stray lane reaches the scoreboard.
+    issue_load(traffic.lane_range(0, 7), 8'd90, head_tag);
+    for (int index = 0; index < ENTRIES - 1; index++)
+      issue_load('0, 8'(91 + index), tag);
+    if (model.count != ENTRIES)
+      fail($sformatf("%0d loads in flight, expected a full scoreboard", model.count));
+    previous        = traffic.allocations;
+    forced_dest     = 8'd110;
+    forced_dest_use = 1'b1;
+    traffic.add_plan(32'h0000_0020, STYLE_NONE);
+    traffic.send_row(2, traffic.word_row(head_tag, traffic.lane_range(0, 7)), 1);
+    traffic.send_stray(5, traffic.word_row(head_tag, 32'h0000_0020), 4);
+    taken = cycle;
+    while (traffic.allocations == previous && cycle - taken < 40)
+      core_wait(1);
+    forced_dest_use = 1'b0;
+    tag             = traffic.last_tag;
+    taken           = pre_accept_cycle[2];
+    if (traffic.allocations == previous || tag != head_tag || pre_accept_cycle[5] != taken + 3
+        || traffic.loads[traffic.loads.size() - 1].alloc_cycle != taken + 6)
+      fail("the stray row and the new allocation were not taken 3 and 6 edges after the head's row");
+    rows_before = rows_count[3];
+    traffic.send_row(3, traffic.word_row(tag, 32'h0000_0020), 30);
+    expect_retire_after(tag, 3, rows_before, "tag allocated again under a granted row");
+    wait_quiet();
+    expect_error_bits(5'b01000, "tag allocated again under a granted row");
+    clear_errors();
+
+    // empty rows that outlive their load
+    // An empty row taken one edge before its load retires competes with the
+    // tag free. Once the tag is in use again the same row gives an empty lane
+    // write that counts for the new load.
+    issue_load(traffic.lane_range(8, 11), 8'd111, tag);
+    traffic.send_row(3, traffic.word_row(tag, traffic.lane_range(8, 11)), 1);
+    traffic.send_row(6, traffic.word_row(tag, '0), 5);
+    wait_quiet();
+    if (pre_accept_cycle[6] != pre_accept_cycle[3] + 4)
+      fail("the empty row was not taken 4 edges after its load's row");
+    expect_error_bits(5'b00010, "empty row after its load retired");
+    clear_errors();
+    advance_tail(tag);
+    issue_load(traffic.lane_range(12, 15), 8'd112, tag);
+    traffic.send_row(6, traffic.word_row(tag, '0), 0);
+    taken = cycle;
+    while (!(lane_valid === 1'b1 && lane_tag == tag && lane_mask == '0) && cycle - taken < 40)
+      core_wait(1);
+    if (cycle - taken >= 40)
+      fail("no empty lane write for an empty row on a tag in use again");
+    traffic.send_row(7, traffic.word_row(tag, traffic.lane_range(12, 15)), 0);
+    wait_quiet();
+    expect_error_bits('0, "empty row on a tag in use again");
+
+    // lanes written first by a bank that does not owe them
+    // Bank 4 writes lanes 16 to 19, which bank 0 owes, and the load retires
+    // with bank 4's data. Bank 0's late row finds the tag free, or counts for
+    // the tag's next load, whose own row for those lanes is then extra.
+    issue_load(traffic.lane_range(16, 23), 8'd113, tag);
+    traffic.send_row(4, traffic.word_row(tag, traffic.lane_range(16, 19)), 0);
+    traffic.send_row(1, traffic.word_row(tag, traffic.lane_range(20, 23)), 2);
+    wait_quiet();
+    traffic.send_stray(0, traffic.word_row(tag, traffic.lane_range(16, 19)), 0);
+    wait_quiet();
+    expect_error_bits(5'b00010, "owner's row after another bank completed the load");
+    clear_errors();
+    issue_load(traffic.lane_range(16, 23), 8'd114, tag);
+    traffic.send_row(4, traffic.word_row(tag, traffic.lane_range(16, 19)), 0);
+    traffic.send_row(1, traffic.word_row(tag, traffic.lane_range(20, 23)), 2);
+    wait_quiet();
+    advance_tail(tag);
+    issue_load(traffic.lane_range(16, 23), 8'd115, tag);
+    traffic.send_stray(0, traffic.word_row(tag, traffic.lane_range(16, 19)), 0);
+    rows_before = rows_count[2];
+    traffic.send_row(5, traffic.word_row(tag, traffic.lane_range(16, 19)), 8);
+    traffic.send_row(2, traffic.word_row(tag, traffic.lane_range(20, 23)), 16);
+    expect_retire_after(tag, 2, rows_before, "owner's row on a tag in use again");
+    wait_quiet();
+    expect_error_bits(5'b01000, "owner's row on a tag in use again");
+    clear_errors();
+
+    // every ERR bit
     for (int kind = 0; kind < 5; kind++) begin
       make_error(kind);
       expect_error_bits(5'(1 << kind), $sformatf("error case %0d", kind));
@@ -1214,8 +1353,84 @@ module lrn_tb;
     bit       older_seen;
     bit       younger_seen;
     longint   previous;
+    longint   taken;
+    longint   rows_before;
     row_t     row;
     start_up();
+
+    // reset while a younger row waits in R3
+    // Tile 1's row of the older load wins the select, so tile 0's row of the
+    // younger load waits in R3 for exactly the cycle in which rst_n falls.
+    issue_load(traffic.lane_range(0, 3), 8'd80, older);
+    issue_load(traffic.lane_range(4, 7), 8'd81, younger);
+    traffic.send_row(1, traffic.word_row(older, traffic.lane_range(0, 3)), 1);
+    traffic.send_row(0, traffic.word_row(younger, traffic.lane_range(4, 7)), 1);
+    wait_taken(0);
+    wait_taken(1);
+    taken = cycle;
+    if (pre_accept_cycle[0] != taken || pre_accept_cycle[1] != taken)
+      fail("the rows of tiles 0 and 1 were not taken at one edge");
+    core_wait(1);
+    core_reset_assert(1'b1);
+    if (!(model.r3_valid[0] && model.r3[0].tag == younger && !model.grant_merge[0]
+          && model.r3_valid[1] && model.r3[1].tag == older && model.grant_merge[1]))
+      fail("rst_n fell without tile 0 holding the younger row in R3");
+    repeat (3) @(posedge core_clk);
+    core_reset_release();
+    wait_enabled();
+    issue_load(traffic.lane_range(0, 7), 8'd82, tag);
+    traffic.send_row(0, traffic.word_row(tag, traffic.lane_range(0, 3)), 0);
+    traffic.send_row(1, traffic.word_row(tag, traffic.lane_range(4, 7)), 0);
+    wait_quiet();
+    wait_core_registers();
+    expect_error_bits('0, "reset with a row waiting in R3");
+
+    // reset with rows held in R3 and R2, then a load at the first chance
+    // Tile 0 holds the younger load's row in R3 and the older load's row in R2
+    // while tile 1's row of the older load is granted. The older load has tag
+    // 0, which the first load after the release gets again.
+    core_reset_pulse(4);
+    wait_enabled();
+    issue_load(traffic.lane_range(0, 7), 8'd83, older);
+    issue_load(traffic.lane_range(8, 15), 8'd84, younger);
+    if (older != 4'd0 || younger != 4'd1)
+      fail($sformatf("loads got tags %0d and %0d after a reset, expected 0 and 1", older, younger));
+    traffic.send_row(1, traffic.word_row(older, traffic.lane_range(0, 3)), 1);
+    traffic.send_row(0, traffic.word_row(younger, traffic.lane_range(8, 15)), 1);
+    traffic.send_row(0, traffic.word_row(older, traffic.lane_range(4, 7)), 1);
+    wait_taken(1);
+    taken = cycle;
+    if (pre_accept_cycle[0] != taken || pre_accept_cycle[1] != taken)
+      fail("the first rows of tiles 0 and 1 were not taken at one edge");
+    core_wait(1);
+    if (pre_accept_cycle[0] != taken + 1)
+      fail("the second row of tile 0 was not taken at the next edge");
+    core_reset_assert(1'b1);
+    if (!(model.r3_valid[0] && model.r3[0].tag == younger && !model.grant_merge[0]
+          && model.r2_valid[0] && model.r2[0].tag == older
+          && model.r3_valid[1] && model.r3[1].tag == older && model.grant_merge[1]))
+      fail("rst_n fell without tile 0 holding the younger row in R3 and the older one in R2");
+
+    // A load waits on ld_valid through the reset, so it is taken at the first
+    // chance. It expects exactly the lanes of the row held in R2.
+    previous        = traffic.allocations;
+    forced_dest     = 8'd85;
+    forced_dest_use = 1'b1;
+    traffic.add_plan(traffic.lane_range(4, 7), STYLE_NONE);
+    repeat (3) @(posedge core_clk);
+    core_reset_release();
+    while (traffic.allocations == previous && cycle - release_cycle < 20)
+      core_wait(1);
+    forced_dest_use = 1'b0;
+    tag             = traffic.last_tag;
+    if (traffic.allocations == previous || tag != 4'd0 || traffic.loads[0].alloc_cycle != release_cycle + 3)
+      fail("the first load after the release was not taken with tag 0 at the first edge with ld_ready 1");
+    rows_before = rows_count[3];
+    traffic.send_row(3, traffic.word_row(tag, traffic.lane_range(4, 7)), 0);
+    expect_retire_after(tag, 3, rows_before, "first load after a reset with rows in R3 and R2");
+    wait_quiet();
+    wait_core_registers();
+    expect_error_bits('0, "reset with rows in R3 and R2");
 
     // ENABLE resent after even and odd numbers of control writes
     apb_write(ADDR_CTRL, 32'h0);

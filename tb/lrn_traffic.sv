@@ -213,6 +213,15 @@ package lrn_traffic;
       queue_row(bank, row, now + longint'(delay), 1'b0);
     endfunction
 
+    // A row that breaks the bank rules is kept out of the load records, so
+    // that the load it lands in is still checked against its own rows.
+    function void send_stray(int bank, row_t row, int delay);
+      bank_item_t item;
+      item.row        = row;
+      item.not_before = now + longint'(delay);
+      bank_fifo[bank].push_back(item);
+    endfunction
+
     function int aligned_offset(bit [1:0] size);
       case (size)
         2'd0: return random_below(4);
