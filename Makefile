@@ -49,6 +49,17 @@ floorplan-check: $(TILE)/place.def
 	! python3 scripts/check_floorplan.py lrn_top --def tests/cases/floorplan_top_flipped_tile.def \
 	    --chains tests/cases/floorplan_top_flipped_tile_chains.txt $(addprefix --lef ,$(FLOORPLAN_CASE_LEFS))
 
+# SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command on each level in both workloads (the tile first, since the top
+# needs its passing run), then the own checks and the chain simulation on the final netlists.
+.PHONY: signoff
+signoff: tile top
+	signoff run signoff/lrn_tile.toml -j 8
+	signoff run signoff/lrn_tile.toml -j 8 -D workload=shift
+	signoff run signoff/lrn_top.toml -j 8
+	signoff run signoff/lrn_top.toml -j 8 -D workload=shift
+	$(MAKE) --no-print-directory own-checks chain-sim-tile chain-sim-top
+
 # CONTINUOUS INTEGRATION
 # Make stops at the first failing step, so reaching the last line means that every step passed.
 CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check

@@ -35,12 +35,10 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # TEST RESET
-# test_rst_n stands in for the synchronized resets only while test_mode is high, when the tester holds it. Synthesis
-# merges that bypass into the reset logic of both domains, so the timer still finds paths from it, and one APB
-# period bounds them as it would a raw reset.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports test_rst_n]
-# Hold is not checked on test_rst_n, which does not change while the design runs.
-set_false_path -hold -from [get_ports test_rst_n]
+# test_rst_n stands in for the synchronized resets only while test_mode is high, and the chip holds it high
+# otherwise. Synthesis folds that bypass into the reset logic of both domains, so test_mode 0 alone no longer cuts
+# its paths, and it is held like the other test controls.
+set_case_analysis 1 [get_ports test_rst_n]
 
 # APB AND CORE CROSSING
 # The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is data held behind one, so

@@ -34,7 +34,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/lrn_model.sv",
-  "macros": [],
+  "macros": ["lrn_tile"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/lrn_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -1,5 +1,6 @@
 include = ["signoff/lrn_tile.limits.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_tile.json"
+name = "lrn_tile-$workload"
 
 # Each workload is its own run: -D workload=shift for shift power and IR
 [vars]

@@ -1,5 +1,6 @@
 include = ["signoff/lrn_top.limits.toml", "signoff/lrn_top.bumps.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_top.json"
+name = "lrn_top-$workload"
 
 # Each workload is its own run: -D workload=shift for shift power and IR
 [vars]
@@ -26,7 +27,15 @@ sdc = ["constraints/lrn_top_capture.sdc"]
 name = "lrn_tile"
 lef = "build/lrn_tile/lrn_tile.lef"
 gds = "build/lrn_tile/lrn_tile.gds"
+report = "build/signoff/lrn_tile-func/report.json"
 lib = { slow = "build/lrn_tile/views/lrn_tile_slow.lib", typical = "build/lrn_tile/views/lrn_tile_typical.lib", fast = "build/lrn_tile/views/lrn_tile_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+         "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+         "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB accesses are word aligned, and no register has a writable bit at 7:5 or 31:13"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -36,6 +45,13 @@ stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched into chains 32 to 39 after the first placement; the RTL ties those outputs low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile*.rst_n"]
+modes = ["func"]
+reason = "each tile synchronizes rst_n in its own u_rst, whose crossing is signed off at the tile level"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
@@ -43,9 +59,23 @@ reason = "asynchronous resets into the two-flop synchronizers u_core_rst and u_a
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_rst_n", "test_rst_n"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "test_rst_n replaces both synchronized resets while test_mode is 1, and the tester holds it and both resets released"
+reason = "test_rst_n replaces both synchronized resets while test_mode is 1, and the tester holds the resets released"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func", "capture"]
+reason = "the tiles' scan inputs reach only scan flop SI pins, which scan_en deselects outside shift, so setup into them is not timed there"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the APB chain ends on an APB flop, and scan_out carries nothing in functional mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -54,5 +84,5 @@ reason = "request, acknowledge, core-alive and sticky error levels cross through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.held_enable", "u_regs.held_configure", "u_regs.held_index", "u_regs.held_write", "u_regs.held_clear", "u_regs.held_bank", "u_regs.held_stalls", "u_regs.read_data"]
+from = ["u_regs.held_enable", "u_regs.held_configure", "u_regs.held_index", "u_regs.held_write", "u_regs.held_clear", "u_regs.read_data"]
 reason = "held data, stable while its request or acknowledge is outstanding and read only after the synchronized handshake"
