@@ -41,11 +41,11 @@ top-early-synth: $(TOP)/synth.v
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed tile is held to its targets; a top with a flipped tile must fail the same check.
-FLOORPLAN_CASE_LEFS := tests/cases/floorplan_tile_outline.lef \
-    $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+FLOORPLAN_KIT_LEFS := $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+FLOORPLAN_CASE_LEFS := tests/cases/floorplan_tile_outline.lef $(FLOORPLAN_KIT_LEFS)
 .PHONY: floorplan-check
 floorplan-check: $(TILE)/place.def
-	python3 scripts/check_floorplan.py lrn_tile
+	python3 scripts/check_floorplan.py lrn_tile $(addprefix --lef ,$(FLOORPLAN_KIT_LEFS))
 	! python3 scripts/check_floorplan.py lrn_top --def tests/cases/floorplan_top_flipped_tile.def \
 	    --chains tests/cases/floorplan_top_flipped_tile_chains.txt $(addprefix --lef ,$(FLOORPLAN_CASE_LEFS))
 
