@@ -35,9 +35,10 @@ set_output_delay -clock apb_clk -min 0 $apb_outputs
 set west_inputs [get_ports scan_in[*]]
 set_input_delay {*}$outside -max 400 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-# Each tile's scan_in reaches only the SI pins of its scan flops, which scan_en, held low here, deselects. The
-# tile's timing view cannot carry that condition, so setup is not checked into those pins. Hold stays checked.
-set_false_path -setup -from [get_ports scan_in[*]] -to [get_pins u_tile*/scan_in[*]]
+# Every scan_in reaches only the SI pin of the first flop of its chain, in a tile or in the top, and scan_en, held
+# low here, deselects SI. The tiles' timing views cannot carry that condition, and the shift hold padding on these
+# inputs would otherwise be read as setup misses, so setup is not checked from them. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in[*]]
 set west_outputs [get_ports scan_out[*]]
 set_output_delay {*}$outside -max 400 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs

@@ -1,7 +1,8 @@
 # CLOCKS
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set scan_period 10000
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 # The clock selectors pass either the functional clocks or the scan clock, never both.
 set_clock_groups -logically_exclusive -group {core_clk apb_clk} -group scan_clk
 
@@ -27,19 +28,53 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # TEST PORTS, WEST EDGE
 set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-# Outside shift, each tile's scan_in reaches only the SI pins of its scan flops, which scan_en deselects. The
-# tile's timing view cannot carry that condition, so setup on the core clock is not checked into those pins.
-# Hold, and both checks on the scan clock, stay.
-set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_in[*]] -to [get_pins u_tile*/scan_in[*]]
+# Outside shift, every scan_in reaches only SI pins, of the tiles' scan flops and of the top's chains 32 to 39,
+# which scan_en deselects. The tile's timing view cannot carry that condition, and the hold padding that shift
+# needs on the falling-edge chains would otherwise be taken back for core-clock setup, so setup on the core clock
+# is not checked from these ports. Hold, and both checks on the scan clock, stay.
+set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-# The top's registers shift on the falling edge of scan_clk, so the shift budgets add that edge's mean arrival at
-# the slow corner as a number.
-set shift_arrival [mean_clock_arrival scan_clk slow]
-set_input_delay -clock scan_clk -max [expr {4000 + $shift_arrival}] -add_delay [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock scan_clk -min 0 -add_delay [get_ports {scan_en scan_in[*]}]
-set_output_delay -clock scan_clk -max [expr {4000 + $shift_arrival}] -add_delay [get_ports scan_out[*]]
-set_output_delay -clock scan_clk -min 0 -add_delay [get_ports scan_out[*]]
+# The top's registers shift on the falling edge of scan_clk, which the arrival helper does not measure here, so the
+# shift budgets add that edge's mean arrival at the slow corner, read from the registers once the tree is built.
+# Sign-off adds the same edge's arrival, so without it repair would see some 400 ps of setup that is not there.
+set shift_arrival 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+    set fall_edge [expr {$scan_period / 2.0}]
+    set arrivals {}
+    foreach pin [all_registers -fall_clock scan_clk -edge_triggered -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+        if {[regexp {\(scan_clk v\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2 - $fall_edge}]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "lrn_top_flow.sdc: no falling-edge register of scan_clk has an arrival"
+    }
+    set shift_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set_input_delay -clock scan_clk -max [expr {4000 + $shift_arrival}] -add_delay [get_ports scan_en]
+set_input_delay -clock scan_clk -min 0 -add_delay [get_ports scan_en]
+# Chains 4i to 4i+3 belong to tile i. The odd tiles shift on the rising edge, the even tiles and the top's chains
+# 32 to 39 on the falling edge, and each port is timed against its own chain's edge as in shift.
+set rising_chains {}
+set falling_chains {}
+for {set bit 0} {$bit < 40} {incr bit} {
+    if {$bit < 32 && ($bit / 4) % 2} {
+        lappend rising_chains $bit
+    } else {
+        lappend falling_chains $bit
+    }
+}
+foreach {edge chains} [list {} $rising_chains -clock_fall $falling_chains] {
+    set inputs [get_ports [lmap bit $chains {string cat scan_in\[ $bit \]}]]
+    set outputs [get_ports [lmap bit $chains {string cat scan_out\[ $bit \]}]]
+    set_input_delay -clock scan_clk {*}$edge -max [expr {4000 + $shift_arrival}] -add_delay $inputs
+    set_input_delay -clock scan_clk {*}$edge -min 0 -add_delay $inputs
+    set_output_delay -clock scan_clk {*}$edge -max [expr {4000 + $shift_arrival}] -add_delay $outputs
+    set_output_delay -clock scan_clk {*}$edge -min 0 -add_delay $outputs
+}
 
 # TEST RESET
 # test_rst_n stands in for the synchronized resets only while test_mode is high, when the tester holds it. Synthesis

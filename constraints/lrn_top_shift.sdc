@@ -31,8 +31,25 @@ set_output_delay {*}$outside -max [expr {400 + $arrival}] $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # SCAN PORTS, WEST EDGE
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {4000 + $arrival}] $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {4000 + $arrival}] [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$outside -max [expr {4000 + $arrival}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# Each chain's ports are timed against the edge that chain shifts on. Chains 4i to 4i+3 belong to tile i, and the
+# odd tiles shift on the rising edge. The even tiles and the top's chains 32 to 39 shift on the falling edge, so
+# their ports take -clock_fall, which keeps the full 4 ns budget outside instead of half a period.
+set rising_chains {}
+set falling_chains {}
+for {set bit 0} {$bit < 40} {incr bit} {
+    if {$bit < 32 && ($bit / 4) % 2} {
+        lappend rising_chains $bit
+    } else {
+        lappend falling_chains $bit
+    }
+}
+foreach {edge chains} [list {} $rising_chains -clock_fall $falling_chains] {
+    set inputs [get_ports [lmap bit $chains {string cat scan_in\[ $bit \]}]]
+    set outputs [get_ports [lmap bit $chains {string cat scan_out\[ $bit \]}]]
+    set_input_delay {*}$outside {*}$edge -max [expr {4000 + $arrival}] $inputs
+    set_input_delay {*}$outside {*}$edge -min 0 $inputs
+    set_output_delay {*}$outside {*}$edge -max [expr {4000 + $arrival}] $outputs
+    set_output_delay {*}$outside {*}$edge -min 0 $outputs
+}

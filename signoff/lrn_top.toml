@@ -66,9 +66,8 @@ reason = "test_rst_n replaces both synchronized resets while test_mode is 1, and
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_tile*.scan_in"]
 modes = ["func", "capture"]
-reason = "the tiles' scan inputs reach only scan flop SI pins, which scan_en deselects outside shift, so setup into them is not timed there"
+reason = "each scan input reaches only the SI pin of its chain's first flop, which scan_en deselects outside shift, so setup from it is not timed there"
 
 [[crossing]]
 scheme = "other"

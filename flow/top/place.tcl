@@ -117,7 +117,55 @@ puts "place: [llength $core_flops] core and [llength $apb_flops] APB flops on ch
     [lmap chain $chains {llength [lindex $chain 1]}]"
 
 # PORT BUFFERS AND REPAIR
+# Repair may remove a port's buffer and rebuild logic onto the port's own net (ld_dest[3] met an XNOR that way), so
+# every buffered port net is kept as buffer_ports leaves it.
 buffer_ports
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# SCAN ENABLE BRANCHES
+# The odd tiles take scan_en on the rising edge of scan_clk and need hold buffers on it, while the even tiles, the
+# top's scan flops and the selector gates take it on the falling edge with half a period of setup. Each side gets a
+# branch of its own behind a trunk that is kept as it is, so that hold repair pads only the odd tiles' branch.
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set trunk_location [lmap coordinate [$port_buffer getLocation] {expr {$coordinate / double($dbu)}}]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[$port_buffer findITerm Y] getNet] getName] \
+    -location $trunk_location -buffer_name scan_en_even -net_name scan_en_trunk
+set odd_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(\d+)$} [$inst getName] -> index] && $index % 2} {
+        lappend odd_pins [$inst getName]/scan_en
+    }
+}
+if {[llength $odd_pins] != 4} {
+    error "place: expected 4 odd tiles, found [llength $odd_pins]"
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $odd_pins] -load_pins_on_diff_nets \
+    -location $trunk_location -buffer_name scan_en_odd -net_name scan_en_odd
+set trunk [[$port_buffer findITerm Y] getNet]
+set even_buffer [[lindex [$trunk getITerms] [lsearch -exact [lmap iterm [$trunk getITerms] {$iterm isInputSignal}] 1]] getInst]
+set odd_net [[[$block findInst [lindex [split [lindex $odd_pins 0] /] 0]] findITerm scan_en] getNet]
+foreach iterm [$odd_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set odd_input [[$iterm getInst] findITerm A]
+    }
+}
+$odd_input disconnect
+$odd_input connect $trunk
+set branch_buffers [list $even_buffer [$odd_input getInst]]
+foreach inst $branch_buffers {
+    $inst setDoNotTouch 1
+}
+$trunk setDoNotTouch 1
+puts "place: scan_en trunk [$trunk getName] feeds [lmap inst $branch_buffers {$inst getName}], loads\
+    [lmap iterm [$trunk getITerms] {[$iterm getInst] getName}]"
+
 repair_design
 repair_timing -setup -setup_margin 0
 
