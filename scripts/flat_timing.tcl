@@ -167,6 +167,15 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 
+# BOUNDARY EXCEPTIONS
+# The shift constraints drop the bank inputs at the tiles' bank pins, which end at a check of the tile's view. In
+# the flat netlist those pins are hierarchical and end nothing, so the same exception is set through them.
+if {$::env(FLAT_MODE) eq "shift"} {
+    set_false_path -from [get_ports {bank*_valid bank*_data[*] bank*_sel[*] bank*_mask[*] bank*_tag[*] bank*_size[*]
+        bank*_signed}] -through [get_pins {u_tile*/bank_valid u_tile*/bank_data[*] u_tile*/bank_sel[*]
+        u_tile*/bank_mask[*] u_tile*/bank_tag[*] u_tile*/bank_size[*] u_tile*/bank_signed}]
+}
+
 # ANNOTATION
 # Ports without loads and tie cells may lack parasitics. A driver inside a tile without them means that the
 # tile's SPEF did not land on its instance.
