@@ -170,12 +170,14 @@ Power
 * Signals stop at M7, and M8 and M9 carry the block's power mesh, so the
   chip has no signal layer over the block.
 
-Not yet delivered
------------------
+Status of the views
+-------------------
 
-At this revision no view has been built. Every view, its figures and the
-sign-off verdict of each level come from the runs recorded in ``runs/``, and
-until both levels sign off, the README says so and each view is
-preliminary. The figures that the chip needs from those runs are the
-insertion delay of ``core_clk``, the chain lengths, the block's power in
-both workloads and its IR maps.
+Every view is built by ``make tile top`` and is not committed. The tile's
+views come from a layout that signs off in both workloads. The top's come
+from the layout that the README's figures name, with the open items listed
+there. The figures that the chip needs are the insertion delay of
+``core_clk`` (126 ps in the tile at SS, tile clock pins at about 230 ps from
+the top's port), the chain lengths (1,006 or 1,007 flops a tile chain, about
+1,029 on the top's core chains and 72 on the APB chain), and the block's
+power in both workloads with its IR figures, all in the README.
