@@ -1,0 +1,161 @@
+Runs
+====
+
+One row a run that reached a stage worth recording, oldest first. Setup WNS
+and TNS are at SS, hold at FF, in ps. Overflow is global-route overflow in
+tracks over the router's reserve. Area is the standard-cell area of the level
+(the top's without the tiles) unless marked. A record (``.rst`` in this
+folder) gives the cause and the fix where a run decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 9 7 8 9 6 12 25
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record, note
+   * - t1
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - -
+     - -
+     - 0
+     - 3,036
+     - ``tile-grid-and-tree``: M1-only rails read 0.456% IR, LVT clock
+       buffers 165 ps insertion
+   * - t2
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - +4.9
+     - 0 (75 first)
+     - 0
+     - 3,036
+     - rails M1 and M2, SLVT clock buffers. IR 0.327%, insertion 126 ps.
+       Only ``record`` failed (no figures recorded yet)
+   * - p1
+     - top
+     - placement
+     - +55.8 (ideal)
+     - 0
+     - -
+     - 36,468
+     - -
+     - -
+     - ``top-spine-or``: four-way OR at R5, rebalanced by synthesis
+   * - p2
+     - top
+     - placement
+     - +55.8 (ideal)
+     - 0
+     - -
+     - 54
+     - -
+     - 47,358 with tiles
+     - OR chained through the columns, ``top_column`` kept as a unit
+   * - p3
+     - top
+     - clock tree
+     - +5.1
+     - 0
+     - -92.9
+     - -
+     - -
+     - 47,342 with tiles
+     - ``top-shift-hold``: hold repair blocked on odd tiles' ``scan_in``
+   * - p4
+     - top
+     - finish
+     - +11.9
+     - 0
+     - +9.1
+     - 80
+     - 0
+     - 47,967 with tiles
+     - ``top-hold-margin``: hold buffers 8.4% of top cell area
+   * - p5
+     - top
+     - finish
+     - +42.5
+     - 0
+     - +6.3
+     - 8
+     - 0
+     - 6,658
+     - hold margin 5 ps. By mode: shift hold -366.9, capture setup -172.9
+       (``top-shift-hold``, ``top-capture-apb``)
+   * - p6
+     - top
+     - sign-off
+     - see note
+     - -
+     - -
+     - 5 (0 short)
+     - 0
+     - 6,658
+     - ``top-signoff-1``: first whole run. Crossings, structure, design,
+       electrical (one port buffer) and shift setup (-177 at
+       ``scan_en``, -266 at ``scan_out``) failed
+   * - t3
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS, recorded. IR 0.327%, 8.99 mW
+   * - t4
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS, recorded. IR 0.074%, 1.66 mW. A
+       first try failed power: the bench ran the tile's clock at 1 ns
+   * - p7
+     - top
+     - sign-off (partial)
+     - -873
+     - -
+     - +4.8
+     - -
+     - -
+     - 7,030
+     - ``top-signoff-1``: shift fixed (+65 ps), func setup from
+       ``scan_in[39]`` into SI pins; hold buffers 14.13%
+   * - p8
+     - top
+     - sign-off
+     - +18.4
+     - 0
+     - +4.4
+     - 5 (0 short)
+     - 0
+     - 7,030
+     - ``lrn_top-func``: every finished check passed, slack 63 of 63 and drc; ir, routing and the capture audits still running at landing
+   * - p9
+     - top
+     - sign-off (power, ir)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,030
+     - ``lrn_top-shift``, power and ir only: IR 1.19%, 76.8 mW with each
+       tile at its func power
