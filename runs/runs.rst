@@ -147,7 +147,7 @@ folder) gives the cause and the fix where a run decided something.
      - 5 (0 short)
      - 0
      - 7,030
-     - ``lrn_top-func``: every finished check passed, slack 63 of 63 and drc; ir, routing and the capture audits still running at landing
+     - ``lrn_top-func``: every finished check passed: slack 63 of 63, drc, ir 1.20% (VDD) and 1.40% (VSS); routing and the constraint audits still running at landing
    * - p9
      - top
      - sign-off (power, ir)

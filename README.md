@@ -25,7 +25,7 @@ the last column and recorded in `runs/`. The tile's sign-off run is `lrn_tile-fu
 | Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | bench run workload |
 | Static IR drop, tile share, func workload | <= 0.4% | 0.327% | `lrn_tile-func` |
 | Static IR drop, tile share, shift workload | <= 0.4% | 0.074% | `lrn_tile-shift` |
-| Static IR drop, top share, func workload | <= 2.0% | 1.21% (VDD) and 1.65% (VSS) at floorplan with estimated tile power; the run on the routed top was not finished at landing | `flow/top/ir.tcl`, `lrn_top-func` |
+| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.40% (VSS) | `lrn_top-func` |
 | Static IR drop, top share, shift workload | <= 2.0% | 1.19% | `lrn_top-shift` (power and ir only) |
 | SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 13.0%) | `make check-vt` |
 | Hold buffers, share of cell area | < 8% | 7.00% of the design; tile 4.93%, top 14.13% (open) | `make check-hold` |
@@ -47,7 +47,7 @@ Closed:
   capture timed at SS and FF.
 - `lrn_top` passes every check of its whole run that had finished at landing: lock, design, bench, coverage,
   mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, lvs, parasitics, corners, slack
-  (63 of 63: setup and hold in func, shift and capture at SS and FF), electrical, power and drc.
+  (63 of 63: setup and hold in func, shift and capture at SS and FF), electrical, power, ir and drc.
 - The own checks pass on the final netlists except the hold-buffer area at the top: flat timing and skew, the chain
   simulation with the stagger over whole patterns, the four-state reset check, the SLVT share, and the floorplan and
   scan targets.
@@ -58,8 +58,8 @@ Open:
 - Hold buffers are 14.13% of the top's cell area against the 8% target (4.93% in the tile, 7.00% over the whole
   design). The rise came with the last change to the top's shift timing and is not analysed yet
   (`signoff/pending`).
-- The top's whole sign-off run (`lrn_top-func`) had not finished at landing: ir, routing, the constraint audits of
-  capture, levels, goals and record were still running, so the top is not signed off. The next session reruns it
+- The top's whole sign-off run (`lrn_top-func`) had not finished at landing: routing, the constraint audits
+  (sdc, constrained, exceptions, clocks), levels, goals and record were still running, so the top is not signed off. The next session reruns it
   whole (`make signoff`).
 - The top's shift workload was run for power and IR only (`lrn_top-shift`, SIGNOFF PARTIAL); the other checks of that
   variant are those of `lrn_top-func` on the same layout, but were not run again. That variant counts each tile with
