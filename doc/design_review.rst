@@ -82,7 +82,7 @@ runs themselves are recorded in ``runs/``.
        top IR run at floorplan comes before the grid is frozen.
      - Signoff ir in both workload variants, first with estimated tile
        power at floorplan.
-     - See the top's ir figures in the README.
+     - Closed. The top drops 1.20% on VDD and 1.40% on VSS in the func workload and 1.19% in the shift workload, against its 2.0% share.
    * - 6
      - ``rst_n`` falls 300 ps before an edge while ``bank0_valid`` and
        ``bank0_ready`` are 1. The ready flop, reset synchronously, is still
