@@ -147,7 +147,7 @@ folder) gives the cause and the fix where a run decided something.
      - 5 (0 short)
      - 0
      - 7,030
-     - ``lrn_top-func``: every finished check passed: slack 63 of 63, drc, ir 1.20% (VDD) and 1.40% (VSS); routing and the constraint audits still running at landing
+     - ``lrn_top-func``, SIGNOFF FAIL: 25 checks passed (slack 63 of 63, drc, routing, ir 1.20% VDD and 1.40% VSS, levels); the audit behind sdc, constrained, exceptions and clocks timed out after 60 minutes, and ``patience = 3`` is set for the next run
    * - p9
      - top
      - sign-off (power, ir)

@@ -29,3 +29,14 @@ lrn_tile-shift,setup_slack_ns,0.027955
 lrn_tile-shift,synth_cells,13630
 lrn_tile-shift,timed_endpoints,31430
 lrn_tile-shift,wire_length_um,125128
+lrn_top-func,bench_latency_cycles,5
+lrn_top-func,bench_wavefront_rate_pct,100
+lrn_top-func,cell_area_um2,7029.69
+lrn_top-func,core_area_um2,78073
+lrn_top-func,die_area_um2,78310.3
+lrn_top-func,hold_slack_ns,0.004406
+lrn_top-func,period_ns,1
+lrn_top-func,power_mw,98.5983
+lrn_top-func,setup_slack_ns,0.018375
+lrn_top-func,synth_cells,27479
+lrn_top-func,wire_length_um,863373

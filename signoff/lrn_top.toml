@@ -1,6 +1,8 @@
 include = ["signoff/lrn_top.limits.toml", "signoff/lrn_top.bumps.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_top.json"
 name = "lrn_top-$workload"
+# The constraint audits of the top ran past their 60-minute time-out on a loaded machine.
+patience = 3
 
 # Each workload is its own run: -D workload=shift for shift power and IR
 [vars]

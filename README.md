@@ -45,9 +45,9 @@ Closed:
 - Both levels are built at full size from the RTL to GDS, LEF, Liberty per corner, netlist and SPEF by `make tile top`.
 - `lrn_tile` signs off (SIGNOFF PASS) in both workloads, `lrn_tile-func` and `lrn_tile-shift`, with func, shift and
   capture timed at SS and FF.
-- `lrn_top` passes every check of its whole run that had finished at landing: lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, lvs, parasitics, corners, slack
-  (63 of 63: setup and hold in func, shift and capture at SS and FF), electrical, power, ir and drc.
+- `lrn_top` passes 25 checks of its whole run `lrn_top-func`: lock, design, bench, coverage, mutants, gatesim,
+  size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, slack (63 of
+  63: setup and hold in func, shift and capture at SS and FF), electrical, power, ir, drc, levels and goals.
 - The own checks pass on the final netlists except the hold-buffer area at the top: flat timing and skew, the chain
   simulation with the stagger over whole patterns, the four-state reset check, the SLVT share, and the floorplan and
   scan targets.
@@ -58,9 +58,10 @@ Open:
 - Hold buffers are 14.13% of the top's cell area against the 8% target (4.93% in the tile, 7.00% over the whole
   design). The rise came with the last change to the top's shift timing and is not analysed yet
   (`signoff/pending`).
-- The top's whole sign-off run (`lrn_top-func`) had not finished at landing: routing, the constraint audits
-  (sdc, constrained, exceptions, clocks), levels, goals and record were still running, so the top is not signed off. The next session reruns it
-  whole (`make signoff`).
+- The top is not signed off: in `lrn_top-func` (SIGNOFF FAIL) the constraint audit session behind sdc,
+  constrained, exceptions and clocks ran past its 60-minute time-out on a loaded machine, so those four checks were
+  not judged (`signoff/pending`). The configuration now sets `patience = 3`, and the next `make signoff` reruns the
+  top whole.
 - The top's shift workload was run for power and IR only (`lrn_top-shift`, SIGNOFF PARTIAL); the other checks of that
   variant are those of `lrn_top-func` on the same layout, but were not run again. That variant counts each tile with
   its func power, so its drop is an upper bound.
