@@ -7,6 +7,10 @@ tracks over the router's reserve. Area is the standard-cell area of the level
 (the top's without the tiles) unless marked. A record (``.rst`` in this
 folder) gives the cause and the fix where a run decided something.
 
+RTL freeze is at commit 695cf58. Every run below from t3 and p7 on is of that
+RTL, and a later RTL change needs a reason from a report, a review or a
+failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 10 9 7 8 9 6 12 25
