@@ -19,11 +19,11 @@ set clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 
 # REPAIR
-# Hold is repaired at both corners with test_mode and scan_en free, so shift paths are repaired with the functional
-# ones. A margin of 5 ps covers extraction: a margin of 10 ps padded some 2,300 ends between the tiles' lane outputs
-# and the column merge registers, and put the hold buffers over their share of the area.
+# Setup only. The estimates before routing put the top's register tree up to 60 ps away from its extracted latency
+# (at global route, 274 ps at a column merge register at FF against 216 ps once extracted), so hold repaired here
+# padded ends that meet once routed: 5,169 buffers here and 6,897 more on global routes, 14% of the top's cell area
+# (record top-hold-area in runs/). Hold is repaired once, on the extracted layout, in the ECO stage.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 

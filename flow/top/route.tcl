@@ -12,12 +12,12 @@ set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# The port budgets are read again once the wires of the clock trees are estimated.
+# The port budgets are read again once the wires of the clock trees are estimated. Hold is left to the ECO stage,
+# on the extracted layout, for the reason given at the clock tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_sdc $::env(TOP_FLOW_SDC)
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement
