@@ -163,3 +163,14 @@ failing test.
      - 7,030
      - ``lrn_top-shift``, power and ir only: IR 1.19%, 76.8 mW with each
        tile at its func power
+   * - p10
+     - top
+     - sign-off (slack, electrical)
+     - +56.3
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - -
+     - 6,398
+     - ``top-hold-area``: hold repaired once, on the extracted layout, with
+       delay cells. Hold buffers 6.17% of the top's cell area (was 14.13%)
