@@ -74,3 +74,13 @@ $(TOP)/reports/layout.png $(TOP)/reports/place_congestion.png &: $(TOP)/stamps/p
 	    > $(TOP)/logs/picture_congestion.log 2>&1 || (tail -20 $(TOP)/logs/picture_congestion.log; exit 1)
 	PICTURE=layout QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/pictures.tcl \
 	    > $(TOP)/logs/picture_layout.log 2>&1 || (tail -20 $(TOP)/logs/picture_layout.log; exit 1)
+
+# The documents carry both pictures at 700 pixels wide.
+doc/images/lrn_top_layout.png: $(TOP)/reports/layout.png
+	convert $< -resize 700x -colors 128 $@
+
+doc/images/lrn_top_congestion.png: $(TOP)/reports/place_congestion.png
+	convert $< -resize 700x -colors 128 $@
+
+.PHONY: doc-images
+doc-images: doc/images/lrn_top_layout.png doc/images/lrn_top_congestion.png
