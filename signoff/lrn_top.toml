@@ -29,7 +29,8 @@ sdc = ["constraints/lrn_top_capture.sdc"]
 name = "lrn_tile"
 lef = "build/lrn_tile/lrn_tile.lef"
 gds = "build/lrn_tile/lrn_tile.gds"
-report = "build/signoff/lrn_tile-func/report.json"
+# Each workload of the top takes the tile's power from the tile's run of the same workload
+report = "build/signoff/lrn_tile-$workload/report.json"
 lib = { slow = "build/lrn_tile/views/lrn_tile_slow.lib", typical = "build/lrn_tile/views/lrn_tile_typical.lib", fast = "build/lrn_tile/views/lrn_tile_fast.lib" }
 
 [[allow]]
