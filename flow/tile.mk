@@ -1,4 +1,6 @@
 # KIT
+# The platform lies where the machine installs the flow, unless the environment says otherwise.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
