@@ -47,7 +47,7 @@ runs themselves are recorded in ``runs/``.
        spine-facing edge, and the top's insertion is budgeted from the
        farthest tap.
      - Flat timing and skew script after the top's clock tree.
-     - Closed. Flat register clock skew is 33.8 ps at SS and 29.1 ps at FF.
+     - Closed. Flat register clock skew is 34.8 ps at SS and 29.4 ps at FF.
    * - 3
      - Behind a plain clock multiplexer the inverted scan branch rests high,
        so raising ``scan_en`` gives the even tiles and the top a rising edge
