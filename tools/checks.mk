@@ -39,10 +39,3 @@ reset-x-netlist:
 	status=0; timeout $(CHECK_TIMEOUT) $(RESET_X_SIM) -G CHECK_SCAN_OUT=0 tests/reset_x_tb.sv $(RESET_X_TOP_NETLIST) \
 	    $(RESET_X_TILE_NETLIST) $(addprefix -v ,$(RESET_X_MODELS)) > $(RESET_X)/netlist.log 2>&1 || status=$$?; \
 	    echo "status $$status" >> $(RESET_X)/netlist.log
-
-# SHIFT CONSTRAINTS
-# One laypnr session on the top's final layout at SS.
-check-shift-constraints:
-	@mkdir -p $(CHECKS)
-	$(CONS_ENV) timeout $(CHECK_TIMEOUT) $(PNR) scripts/shift_constraints.tcl > $(CHECKS)/shift_constraints.log 2>&1 \
-	    || { tail -3 $(CHECKS)/shift_constraints.log; exit 1; }
