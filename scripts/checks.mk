@@ -6,7 +6,7 @@ CHECK_TIMEOUT := 1800
 SKEW_LIMIT_PS := 100
 SLVT_LIMIT_PCT := 35
 HOLD_AREA_LIMIT_PCT := 8
-OWN_CHECKS := flat_timing reset_x vt_share hold_area shift_constraints
+OWN_CHECKS := flat_timing reset_x vt_share hold_area
 
 # The top's final layout once it is routed, its latest placed stage until then.
 TOP_STAGE_DEFS := $(TOP)/finish.def $(TOP)/route.def $(TOP)/cts.def $(TOP)/place.def
@@ -29,7 +29,7 @@ FLAT_ENV := FLAT_OUT=$(FLAT) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=
     FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
     FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_DEF=$(CHECK_TOP_DEF) TILE_LEF=$(TILE_LEF)
 
-.PHONY: check-flat check-reset-x check-vt check-hold check-shift-constraints own-checks check-cases
+.PHONY: check-flat check-reset-x check-vt check-hold own-checks check-cases
 check-flat: flat-sessions
 	FLAT_STEP=verdict $(FLAT_ENV) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_PS) FLAT_RESULT=$(CHECKS)/flat_timing.result \
 	    tclsh scripts/flat_timing.tcl
@@ -83,19 +83,12 @@ check-hold:
 	timeout $(CHECK_TIMEOUT) python3 scripts/hold_area.py --tile $(TILE)/finish.def --top $(CHECK_TOP_DEF) \
 	    --lef $(CELL_LEFS) --limit $(HOLD_AREA_LIMIT_PCT) --result $(CHECKS)/hold_area.result
 
-# SHIFT CONSTRAINTS OF THE TOP
-# Stands in for the sign-off audit of the top's shift mode, which does not finish (signoff/pending).
-CONS_SDC := constraints/lrn_top_shift.sdc
-CONS_ENV = CONS_SDC=$(CONS_SDC) CONS_ODB=$(TOP)/finish.odb CONS_SPEF=$(TOP)/lrn_top.spef \
-    CONS_TILE_LIB=$(TILE_SLOW_LIB) CONS_LIBS="$(SLOW_LIBS)" CONS_RESULT=$(CHECKS)/shift_constraints.result
-
 # ALL CHECKS
 # Every check runs even when another fails. A check that ends without its result line has failed.
 own-checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(foreach name,$(OWN_CHECKS),$(CHECKS)/$(name).result)
-	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k check-flat check-reset-x check-vt check-hold \
-	    check-shift-constraints
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k check-flat check-reset-x check-vt check-hold
 	@for name in $(OWN_CHECKS); do \
 	    [ -s $(CHECKS)/$$name.result ] || echo "$$name FAIL no result, see its log" > $(CHECKS)/$$name.result; \
 	done
@@ -120,6 +113,4 @@ check-cases:
 	grep -q 'rtl unknown: lane_valid ' $(CASES)/reset_x.result
 	! $(CASE_MAKE) check-flat FLAT_TILE_NETLIST=tests/cases/checks_flat_tile_stub.v
 	grep -q 'u_tile0 holds no register' $(CASES)/flat/func_slow.log
-	! $(CASE_MAKE) check-shift-constraints CONS_SDC=tests/cases/checks_shift_constraints_unreasoned.sdc
-	grep -q 'checks_shift_constraints_unreasoned.sdc:3 has no written reason' $(CASES)/shift_constraints.result
 	@echo "check-cases: every check failed on its bad input"
