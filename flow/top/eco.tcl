@@ -14,10 +14,10 @@ read_sdc $::env(TOP_FLOW_SDC)
 # HOLD ON THE EXTRACTED LAYOUT
 # The flow's constraints leave test_mode and scan_en free, so this one repair covers func and shift at both
 # corners. It mends some 3,100 ends: port inputs into the tiles and the scoreboard, whose registers the tree clocks
-# later than the top's mean, and the scan ports. The kit's delay cells hold several times a buffer's delay in the
-# same area, so they are allowed for this repair alone, in the regular threshold voltage: with them the top's hold
-# buffers take 6.2% of its cell area, against 9.7% with buffers only. The margin of 3 ps allows for the difference
-# between this extraction and sign-off's, which read hold 1.5 to 2 ps lower in earlier runs.
+# later than the budgets' reference register, and the scan ports. The kit's delay cells hold several times a
+# buffer's delay in the same area, so they are allowed for this repair alone, in the regular threshold voltage.
+# With them the top's hold buffers take 6.2% of its cell area, against 9.7% with buffers only. The margin of 3 ps
+# allows for the difference between this extraction and sign-off's, which read hold 1.5 to 2 ps lower before.
 file mkdir $build/reports
 set file [open $build/reports/eco_hold.txt w]
 puts $file [format "flow constraints before: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
