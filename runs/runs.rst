@@ -174,3 +174,29 @@ failing test.
      - 6,398
      - ``top-hold-area``: hold repaired once, on the extracted layout, with
        delay cells. Hold buffers 6.17% of the top's cell area (was 14.13%)
+   * - p11
+     - top
+     - sign-off
+     - +56.3
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-func``, SIGNOFF FAIL: 25 checks passed; the audit ran in
+       every mode (``top-signoff-2``) and found two constraint misses, sdc
+       in shift (port budgets against the mean arrival) and constrained in
+       func (``scan_in[39]`` into the APB chain unbounded). 96.5 mW, IR
+       1.20% / 1.37%
+   * - p12
+     - top
+     - sign-off
+     - +56.3
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-shift``, SIGNOFF FAIL on the same four checks as p11. Tiles
+       at their shift power: 17.8 mW, IR 0.22% / 0.24%
+

@@ -31,10 +31,10 @@ The fix moves the hold repair to the ECO stage, on the extracted layout. The
 clock tree and global-route stages repair setup alone (their setup repair
 keeps hold slack, and mended 129 ends on its own). On the extracted layout
 3,155 ends miss, all of them real: bank inputs into the tiles (up to -14 ps,
-the tile registers sit some 35 ps behind the top's mean clock arrival at FF),
-``ld_mask`` and ``ld_dest`` into the scoreboard entries (-55 ps at SS, their
-registers sit behind a clock gate and one more buffer level), and the scan
-ports (up to -400 ps at SS, since the tester's hold budget is counted from the
+the tile registers sit some 35 ps behind the register that the port budgets
+reference, at FF), ``ld_mask`` and ``ld_dest`` into the scoreboard entries
+(-55 ps at SS, their registers sit behind a clock gate and one more buffer
+level, 72 ps after that reference), and the scan ports (up to -400 ps at SS, since the tester's hold budget is counted from the
 ideal edge). The kit's delay cells HB1xp67 to HB4xp67 (regular threshold
 voltage) are allowed for this repair alone. The ECO stage now also reads the
 flow's constraints again after extraction, because the shift budgets take the
@@ -60,4 +60,4 @@ and ``scripts/hold_area.py``. With buffers only in the ECO stage the same
 layout took 8,066 hold buffers, 9.68% of the top's area. The tile was not
 changed, and its hold buffers stay at 4.93% of its area. What the scoreboard
 and bank-input misses point to, a tree that clocks gated and tile branches
-later than the top's mean, was not changed in this run.
+later than the port budgets' reference register, was not changed in this run.
