@@ -36,7 +36,7 @@ runs themselves are recorded in ``runs/``.
        outputs are budgeted at 800 ps and ``vec_ready`` at 300 ps.
      - Flat timing and skew script (tile 3's ``vec_next_tag`` to column 0's
        grants). Bench runs workload and latency.
-     - Closed. The workload run reads 100% and the latency run 5 cycles. Flat, tile 3's tag reaches column 0's grants with +144.1 ps at SS.
+     - Closed. The workload run reads 100% and the latency run 5 cycles. Flat, tile 3's tag reaches column 0's grants with +109.3 ps at SS.
    * - 2
      - On a west-to-east trunk, tile 3's clock pin sees the edge 120 to
        150 ps after tile 0's. A path from tile 3 into tile 0's gate enables
@@ -82,7 +82,7 @@ runs themselves are recorded in ``runs/``.
        top IR run at floorplan comes before the grid is frozen.
      - Signoff ir in both workload variants, first with estimated tile
        power at floorplan.
-     - Closed. The top drops 1.20% on VDD and 1.40% on VSS in the func workload and 1.19% in the shift workload, against its 2.0% share.
+     - Closed. The top drops 1.20% on VDD and 1.37% on VSS in the func workload and 0.22% and 0.24% in the shift workload, with each tile at its own shift power, against its 2.0% share.
    * - 6
      - ``rst_n`` falls 300 ps before an edge while ``bank0_valid`` and
        ``bank0_ready`` are 1. The ready flop, reset synchronously, is still
