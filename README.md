@@ -11,7 +11,7 @@ tiles on the rising edge of `scan_clk`, even tiles and the top on the falling ed
 
 ## Targets and results
 
-Figures come from the layout that `make top` builds at commit d2e8138 (the tile's from b99df26, unchanged since) and
+Figures come from the layout that `make top` builds since commit d2e8138 (the tile's since b99df26) and
 from the own checks on it; each run is named in the last column and recorded in `runs/`. The tile's sign-off runs
 are `lrn_tile-func` and `lrn_tile-shift` (both SIGNOFF PASS); the top's whole runs are `lrn_top-func` and
 `lrn_top-shift` (both SIGNOFF FAIL on two constraint misses, see Status).
@@ -85,8 +85,8 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
-top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took 19
-minutes on this machine.
+top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took 22
+minutes on this machine, with an empty environment.
 
 | Target | What it does |
 |---|---|
