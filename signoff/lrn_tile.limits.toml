@@ -23,3 +23,8 @@ period_ns = 10.0
 name = ["*"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: a 1.6:1 rectangle at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5120

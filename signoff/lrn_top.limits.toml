@@ -67,3 +67,8 @@ min = 99.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: two rows of four tiles, channels of at most 10 um, the spine, the west and east regions
+[[goal]]
+figure = "die_area_um2"
+max = 78400
