@@ -20,7 +20,6 @@ set_case_analysis 1 [get_ports apb_rst_n]
 # CORE INTERFACES
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set arrival 0
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
 
 # APB PORTS, WEST EDGE

@@ -13,7 +13,6 @@ set_clock_groups -logically_exclusive -group {core_clk apb_clk} -group scan_clk
 # CORE INTERFACES
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set arrival 0
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
 
 # APB INTERFACE, WEST EDGE

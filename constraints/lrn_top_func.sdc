@@ -12,7 +12,6 @@ set_case_analysis 0 [get_ports scan_clk]
 # CORE INTERFACES
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set arrival 0
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
 
 # APB INTERFACE, WEST EDGE
@@ -25,9 +24,17 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # TEST PORTS, WEST EDGE
-# The chains are quiet here, so scan_in and scan_out are timed as control ports.
-set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+# The chains are quiet here, so scan_in and scan_out are timed as control ports. Chain 39 is the APB chain: its
+# scan_in reaches only the SI pin of an APB flop (u_regs.u_access_ack_sync.stage1), so it is timed on apb_clk.
+set core_scan_inputs {}
+for {set bit 0} {$bit < 39} {incr bit} {
+    lappend core_scan_inputs [string cat scan_in\[ $bit \]]
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set_input_delay {*}$outside -max 400 $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_input_delay {*}$apb_outside -max 400 [get_ports scan_in[39]]
+set_input_delay {*}$apb_outside -min 0 [get_ports scan_in[39]]
 # Every scan_in reaches only the SI pin of the first flop of its chain, in a tile or in the top, and scan_en, held
 # low here, deselects SI. The tiles' timing views cannot carry that condition, and the shift hold padding on these
 # inputs would otherwise be read as setup misses, so setup is not checked from them. Hold stays checked.

@@ -13,20 +13,39 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# BUDGET OFFSETS
+# With a reference pin ($outside holds one and $arrival is 0) each delay is the budget itself. Where a mode has no
+# register to refer to, it names the clock in $arrival_clock and the delays count from that clock's mean register
+# arrival, read here once the drivers, loads and derates are set, since these move it: inputs add the arrival and
+# outputs take it off. 1 ps on each side keeps each budget at its limit after rounding.
+if {[info exists arrival_clock]} {
+    set arrival [mean_clock_arrival $arrival_clock]
+    unset arrival_clock
+    set input_max [expr {$arrival + 1}]
+    set input_min [expr {$arrival - 1}]
+    set output_max [expr {1 - $arrival}]
+    set output_min [expr {-$arrival - 1}]
+} else {
+    set input_max 0
+    set input_min 0
+    set output_max 0
+    set output_min 0
+}
+
 # BANK INTERFACES, SOUTH AND NORTH EDGES
 set bank_inputs [get_ports {bank*_valid bank*_data[*] bank*_sel[*] bank*_mask[*] bank*_tag[*] bank*_size[*] bank*_signed}]
-set_input_delay {*}$outside -max [expr {400 + $arrival}] $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max [expr {400 + $arrival}] [get_ports bank*_ready]
-set_output_delay {*}$outside -min 0 [get_ports bank*_ready]
+set_input_delay {*}$outside -max [expr {400 + $input_max}] $bank_inputs
+set_input_delay {*}$outside -min $input_min $bank_inputs
+set_output_delay {*}$outside -max [expr {400 + $output_max}] [get_ports bank*_ready]
+set_output_delay {*}$outside -min $output_min [get_ports bank*_ready]
 
 # LOAD ISSUE, LANE WRITE AND RETIRE, EAST EDGE
 set east_inputs [get_ports {ld_valid ld_mask[*] ld_dest[*]}]
-set_input_delay {*}$outside -max [expr {500 + $arrival}] $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+set_input_delay {*}$outside -max [expr {500 + $input_max}] $east_inputs
+set_input_delay {*}$outside -min $input_min $east_inputs
 set east_outputs [get_ports {ld_ready ld_tag[*] lane_* ret_*}]
-set_output_delay {*}$outside -max [expr {500 + $arrival}] $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -max [expr {500 + $output_max}] $east_outputs
+set_output_delay {*}$outside -min $output_min $east_outputs
 
 # ASYNCHRONOUS RESETS
 # rst_n and apb_rst_n are asynchronous. They reach the synchronizer flops and, through their clear arcs, the ready

@@ -11,10 +11,11 @@ set_case_analysis 0 [get_ports {core_clk apb_clk}]
 
 # CORE INTERFACES
 # Every register of the top shifts on the falling edge of scan_clk, which at_mean_arrival cannot take as a
-# reference, so the budgets add the mean arrival of that edge as a number.
+# reference, so the budgets count from that edge's mean register arrival, which the shared port file reads in each
+# corner's own session once the drivers and derates are set, and which it leaves in $arrival.
 source /opt/signoff/sdc.tcl
 set outside [list -clock scan_clk]
-set arrival [mean_clock_arrival scan_clk]
+set arrival_clock scan_clk
 source [file join [file dirname [info script]] lrn_top_ports.sdc]
 # Every tile register takes SI whenever scan_clk reaches it: its selector opens the scan branch only while scan_en
 # is high, and the closing pulse with scan_en low reaches no register. A bank row into a tile is therefore never
@@ -24,15 +25,15 @@ set_false_path -from $bank_inputs -to [get_pins {u_tile*/bank_valid u_tile*/bank
 
 # APB PORTS, WEST EDGE
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$outside -max [expr {400 + $arrival}] $apb_inputs
-set_input_delay {*}$outside -min 0 $apb_inputs
+set_input_delay {*}$outside -max [expr {400 + $input_max}] $apb_inputs
+set_input_delay {*}$outside -min $input_min $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay {*}$outside -max [expr {400 + $arrival}] $apb_outputs
-set_output_delay {*}$outside -min 0 $apb_outputs
+set_output_delay {*}$outside -max [expr {400 + $output_max}] $apb_outputs
+set_output_delay {*}$outside -min $output_min $apb_outputs
 
 # SCAN PORTS, WEST EDGE
-set_input_delay {*}$outside -max [expr {4000 + $arrival}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {4000 + $input_max}] [get_ports scan_en]
+set_input_delay {*}$outside -min $input_min [get_ports scan_en]
 # Each chain's ports are timed against the edge that chain shifts on. Chains 4i to 4i+3 belong to tile i, and the
 # odd tiles shift on the rising edge. The even tiles and the top's chains 32 to 39 shift on the falling edge, so
 # their ports take -clock_fall, which keeps the full 4 ns budget outside instead of half a period.
@@ -48,8 +49,8 @@ for {set bit 0} {$bit < 40} {incr bit} {
 foreach {edge chains} [list {} $rising_chains -clock_fall $falling_chains] {
     set inputs [get_ports [lmap bit $chains {string cat scan_in\[ $bit \]}]]
     set outputs [get_ports [lmap bit $chains {string cat scan_out\[ $bit \]}]]
-    set_input_delay {*}$outside {*}$edge -max [expr {4000 + $arrival}] $inputs
-    set_input_delay {*}$outside {*}$edge -min 0 $inputs
-    set_output_delay {*}$outside {*}$edge -max [expr {4000 + $arrival}] $outputs
-    set_output_delay {*}$outside {*}$edge -min 0 $outputs
+    set_input_delay {*}$outside {*}$edge -max [expr {4000 + $input_max}] $inputs
+    set_input_delay {*}$outside {*}$edge -min $input_min $inputs
+    set_output_delay {*}$outside {*}$edge -max [expr {4000 + $output_max}] $outputs
+    set_output_delay {*}$outside {*}$edge -min $output_min $outputs
 }
