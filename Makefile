@@ -50,14 +50,25 @@ floorplan-check: $(TILE)/place.def
 	    --chains tests/cases/floorplan_top_flipped_tile_chains.txt $(addprefix --lef ,$(FLOORPLAN_CASE_LEFS))
 
 # SIGN-OFF
-# Both levels from RTL to GDS, the sign-off command on each level in both workloads (the tile first, since the top
-# needs its passing run), then the own checks and the chain simulation on the final netlists.
-.PHONY: signoff
-signoff: tile top
-	signoff run signoff/lrn_tile.toml -j 8
-	signoff run signoff/lrn_tile.toml -j 8 -D workload=shift
-	signoff run signoff/lrn_top.toml -j 8
-	signoff run signoff/lrn_top.toml -j 8 -D workload=shift
+# The tile's two runs go beside the top's layout, which needs only the tile's views, and each top run waits for the
+# tile's run of its workload, whose power it takes. The own checks and the chain simulation need only the final
+# netlists, so they run beside the top's runs. Threads are pinned: at most 8 for a layout, 4 for a tile run and 5
+# for a top run, so that no phase asks for more than the 15 cores.
+SIGNOFF_MAKE := $(MAKE) --no-print-directory -j 4
+.PHONY: signoff signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift signoff-own
+signoff:
+	$(SIGNOFF_MAKE) signoff-top-func signoff-top-shift signoff-own
+
+signoff-tile-func signoff-tile-shift: signoff-tile-%: tile
+	signoff run signoff/lrn_tile.toml -j 4 -D workload=$* --record
+
+signoff-top-func: top signoff-tile-func
+	signoff run signoff/lrn_top.toml -j 5 -D workload=func --record
+
+signoff-top-shift: top signoff-tile-shift
+	signoff run signoff/lrn_top.toml -j 5 -D workload=shift --record
+
+signoff-own: tile top
 	$(MAKE) --no-print-directory own-checks chain-sim-tile chain-sim-top
 
 # CONTINUOUS INTEGRATION
