@@ -45,9 +45,12 @@ Targets
      - At most 35% of cells
    * - Hold buffers
      - Under 8% of cell area
-   * - Size (estimate)
-     - About 208,000 cells placed (8 tiles of 24,000 and a top of 16,000
-       to 20,000)
+   * - Size
+     - 13,630 cells a tile and 27,515 at the top after synthesis, at
+       ``QUEUE_DEPTH`` 4; 198,266 placed in all (8 tiles of 18,247 and a
+       top of 52,290 with its clock tree and hold buffers). The plan's
+       first figures (24,000 a tile, 16,000 to 20,000 at the top, about
+       208,000 placed) were estimates made before synthesis.
 
 Pipeline
 --------
@@ -500,7 +503,7 @@ pins face the spine and its bank pins face the die edge. Plain channels of
 Tile outline
 ~~~~~~~~~~~~
 
-We estimate 24,000 cells and 2,600 um2 for a tile: 3,560 flops at 0.29 um2
+Before synthesis we estimated 24,000 cells and 2,600 um2 for a tile: 3,560 flops at 0.29 um2
 (``DFFHQNx1_ASAP7_75t_R``) make about 1,040 um2, and the rotator, alignment,
 queue read multiplexers and buffers the rest. At 54% the core needs
 2,600 / 0.54 = 4,815 um2. At 1.6 to 1 that is a width of
@@ -514,7 +517,9 @@ sqrt(4,815 x 1.6) = 87.8 um and a height of 54.9 um, which we round to
   utilization to about 59% before the clock tree and hold buffers.
 
 The first synthesis figure replaces the 2,600 um2, and the outline is
-recomputed from it by the same steps.
+recomputed from it by the same steps. Synthesis gives 13,630 cells at
+``QUEUE_DEPTH`` 4, and the routed tile holds 3,036 um2 of cells (sign-off
+run ``lrn_tile-func``).
 
 Pin density
 ~~~~~~~~~~~
