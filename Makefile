@@ -18,6 +18,9 @@ include tools/equivalence.mk
 # OWN CHECKS
 include scripts/checks.mk
 
+# HAND-OFF VIEWS
+include scripts/handoff_chains.mk
+
 # PROTOCOL MODELS (outside CI)
 include protocol/protocol.mk
 

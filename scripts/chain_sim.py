@@ -5,7 +5,9 @@ import os
 import re
 import sys
 
-CHAIN_LINE = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) scan_out_inverted ([01])$")
+CHAIN_LINE = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] instance (\S+) edge (rising|falling|parent) "
+                        r"length (\d+) scan_out_inverted ([01])$")
+SUMMARY_LINE = re.compile(r"^(design|chains|flops|longest) (\S+)$")
 FLOP_LINE = re.compile(r"^(\d+) ([01]) (\S+)$")
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -19,8 +21,6 @@ TILE_CONTROLS = ("clk", "rst_n", "test_mode", "scan_en", "test_rst_n", "scan_in"
 TOP_CONTROLS = ("core_clk", "scan_clk", "apb_clk", "rst_n", "apb_rst_n", "test_mode", "scan_en", "test_rst_n",
                 "scan_in")
 
-TILE_COUNT = 8
-TILE_CHAINS = 4
 FLUSH_EXTRA = 40
 STATE_CHECKS = 32
 
@@ -41,43 +41,83 @@ def read_text(path):
 
 
 # CHAIN DEFINITIONS
+# The hand-off chain files, as scripts/chain_handoff.py writes them, so that the bench shifts exactly what is
+# delivered.
 
-def parse_chains(path):
+def parse_handoff(path, level):
+    return parse_handoff_text(read_text(path), path, level)
+
+
+def parse_handoff_text(text, path, level):
+    summary = {}
     chains = []
-    for number, raw in enumerate(read_text(path).splitlines(), 1):
+    for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
         if not line or line.startswith("#"):
             continue
+        match = SUMMARY_LINE.match(line)
+        if match and not chains:
+            if match.group(1) in summary:
+                refuse(f"{path}:{number}: {match.group(1)} given twice")
+            summary[match.group(1)] = match.group(2)
+            continue
         match = CHAIN_LINE.match(line)
         if match:
-            index, port_in, port_out, length, inverted = (int(group) for group in match.groups())
+            index, port_in, port_out = int(match.group(1)), int(match.group(2)), int(match.group(3))
             if port_in != index or port_out != index:
                 refuse(f"{path}:{number}: chain {index} names scan_in[{port_in}] and scan_out[{port_out}]")
-            chains.append({"index": index, "length": length, "out_inverted": inverted, "flops": []})
+            chains.append({"index": index, "instance": match.group(4), "edge": match.group(5),
+                           "length": int(match.group(6)), "out_inverted": int(match.group(7)), "flops": []})
             continue
         match = FLOP_LINE.match(line)
         if match and chains:
-            position, inverted, instance = int(match.group(1)), int(match.group(2)), match.group(3)
+            position, inverted, name = int(match.group(1)), int(match.group(2)), match.group(3)
             chain = chains[-1]
             if position != len(chain["flops"]):
                 refuse(f"{path}:{number}: position {position} out of order in chain {chain['index']}")
-            chain["flops"].append((inverted, instance))
+            chain["flops"].append((inverted, name))
             continue
         refuse(f"{path}:{number}: unparsed line: {raw}")
+
+    # SUMMARY
+    for key in ("design", "chains", "flops", "longest"):
+        if key not in summary:
+            refuse(f"{path}: no {key} line")
+    if summary["design"] != level:
+        refuse(f"{path}: chains of {summary['design']}, not of {level}")
     if not chains:
         refuse(f"{path}: no chains")
+    found = {"chains": len(chains), "flops": sum(len(chain["flops"]) for chain in chains),
+             "longest": max(len(chain["flops"]) for chain in chains)}
+    for key, value in found.items():
+        if summary[key] != str(value):
+            refuse(f"{path}: {key} {summary[key]} in the summary, {value} in the chains")
+
+    # CHAINS
     seen = set()
+    names = {}
     for chain in chains:
         if chain["index"] in seen:
             refuse(f"{path}: chain {chain['index']} defined twice")
         seen.add(chain["index"])
-        if len(chain["flops"]) != chain["length"]:
-            refuse(f"{path}: chain {chain['index']} has {len(chain['flops'])} positions, length says {chain['length']}")
         if chain["length"] == 0:
             refuse(f"{path}: chain {chain['index']} is empty")
-        names = [instance for _, instance in chain["flops"]]
-        if len(set(names)) != len(names):
-            refuse(f"{path}: chain {chain['index']} lists an instance twice")
+        if len(chain["flops"]) != chain["length"]:
+            refuse(f"{path}: chain {chain['index']} has {len(chain['flops'])} positions, length says {chain['length']}")
+        if level == "lrn_tile" and (chain["instance"] != level or chain["edge"] != "parent"):
+            refuse(f"{path}: chain {chain['index']} of the tile must be held by lrn_tile, its edge set by the parent")
+        if level == "lrn_top" and chain["edge"] == "parent":
+            refuse(f"{path}: chain {chain['index']} has no shift edge")
+        prefix = "" if chain["instance"] == level else chain["instance"] + "/"
+        local = []
+        for position, (inverted, name) in enumerate(chain["flops"]):
+            if name in names:
+                refuse(f"{path}: {name} is listed twice, in chains {names[name]} and {chain['index']}")
+            names[name] = chain["index"]
+            if not name.startswith(prefix):
+                refuse(f"{path}: chain {chain['index']} position {position}: {name} is not in {chain['instance']}")
+            local.append((inverted, name[len(prefix):]))
+        chain["flops"] = local
     return chains
 
 
@@ -370,7 +410,7 @@ def bench_text(level, chains, ports, patterns, max_length):
         if level == "lrn_tile":
             body.append(f"    rising[{slot}] = !even_phase;")
         else:
-            body.append(f"    rising[{slot}] = {1 if chain['rising'] else 0};")
+            body.append(f"    rising[{slot}] = {1 if chain['edge'] == 'rising' else 0};")
         body.append(f"    inverted[{slot}] = {hex_vector(inverted, max_length)};")
     body.append("  endtask")
     body.append("")
@@ -381,7 +421,7 @@ def bench_text(level, chains, ports, patterns, max_length):
     if not gate_index:
         body.append("  assign gate_open = '0;")
     for gate, index in gate_index.items():
-        pin_base = reference(gate.split("/"))
+        pin_base = reference(list(gate))
         body.append(f"  assign gate_open[{index}] = {pin_base}.ENA | {pin_base}.SE;")
     body.append("")
 
@@ -630,63 +670,58 @@ def off_chains(netlist, chains):
 
 
 def tile_level(arguments, outputs):
-    chains = parse_chains(arguments.chains)
+    chains = parse_handoff(arguments.chains, "lrn_tile")
     netlist = parse_netlist(arguments.netlist, "lrn_tile")
     classify(netlist, driver_map(netlist, outputs), chains, "lrn_tile")
     for chain in chains:
+        chain["gates"] = [[(gate,) for gate in gates] for gates in chain["gates"]]
         chain["path"] = lambda instance: [instance]
     print(f"chain_sim: lrn_tile: {off_chains(netlist, chains)} scan flops on no chain")
     return chains, netlist
 
 
 def top_level(arguments, outputs):
-    if not arguments.tile_chains or not arguments.tile_netlist:
-        refuse("the top needs --tile-chains and --tile-netlist")
-    top_chains = parse_chains(arguments.chains)
-    tile_chains = parse_chains(arguments.tile_chains)
+    if not arguments.tile_netlist:
+        refuse("the top needs --tile-netlist")
+    chains = parse_handoff(arguments.chains, "lrn_top")
     netlist = parse_netlist(arguments.netlist, "lrn_top")
     tile_netlist = parse_netlist(arguments.tile_netlist, "lrn_tile")
-    if sorted(chain["index"] for chain in tile_chains) != list(range(TILE_CHAINS)):
-        refuse(f"{arguments.tile_chains}: the tile must have chains 0 to {TILE_CHAINS - 1}")
+    top_chains = [chain for chain in chains if chain["instance"] == "lrn_top"]
+    tile_chains = [chain for chain in chains if chain["instance"] != "lrn_top"]
     classify(tile_netlist, driver_map(tile_netlist, outputs), tile_chains, "lrn_tile")
     classify(netlist, driver_map(netlist, outputs), top_chains, "lrn_top")
-    print(f"chain_sim: lrn_tile: {off_chains(tile_netlist, tile_chains)} scan flops on no chain")
     print(f"chain_sim: lrn_top: {off_chains(netlist, top_chains)} scan flops on no chain outside the tiles")
 
+    # TILE CHAINS
     drivers = driver_map(netlist, outputs)
-    chains = []
-    for tile in range(TILE_COUNT):
-        name = f"u_tile{tile}"
-        if name not in netlist["instances"] or netlist["instances"][name][0] != "lrn_tile":
+    tiles = {}
+    for chain in tile_chains:
+        name = chain["instance"]
+        tiles.setdefault(name, []).append(chain)
+        chain["gates"] = [[(name, gate) for gate in gates] for gates in chain["gates"]]
+        chain["path"] = lambda instance, name=name: [name, instance]
+    for name, held in sorted(tiles.items()):
+        number = re.fullmatch(r"u_tile(\d+)", name)
+        if not number or name not in netlist["instances"] or netlist["instances"][name][0] != "lrn_tile":
             refuse(f"{arguments.netlist}: no lrn_tile instance {name}")
         root, _, inversions = trace_clock(netlist, drivers, netlist["instances"][name][1]["clk"])
-        if root[0] != "cell" or not root[1].startswith(f"u_tile_clk{tile}.") or inversions % 2:
+        if root[0] != "cell" or not root[1].startswith(f"u_tile_clk{number.group(1)}.") or inversions % 2:
             refuse(f"{name}: clock pin is driven from {root[1]}")
-        for tile_chain in tile_chains:
-            chain = dict(tile_chain)
-            chain["index"] = TILE_CHAINS * tile + tile_chain["index"]
-            chain["rising"] = tile % 2 == 1
-            chain["gates"] = [[f"{name}/{gate}" for gate in gates] for gates in tile_chain["gates"]]
-            chain["path"] = lambda instance, name=name: [name, instance]
-            chains.append(chain)
+        print(f"chain_sim: {name}: chains {', '.join(str(chain['index']) for chain in held)}, "
+              f"{held[0]['edge']} edge")
+
+    # TOP CHAINS
     for chain in top_chains:
-        if chain["index"] < TILE_CHAINS * TILE_COUNT:
-            refuse(f"{arguments.chains}: chain {chain['index']} belongs to a tile")
-        chain["rising"] = False
+        chain["gates"] = [[(gate,) for gate in gates] for gates in chain["gates"]]
         chain["path"] = lambda instance: [instance]
-        chains.append(chain)
-    indices = [chain["index"] for chain in chains]
-    if len(set(indices)) != len(indices):
-        refuse("a chain index is defined twice")
     return chains, netlist
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the scan chain simulation bench of one level.")
     parser.add_argument("level", choices=("lrn_tile", "lrn_top"))
-    parser.add_argument("--chains", required=True, help="chain definitions of the level")
+    parser.add_argument("--chains", required=True, help="hand-off chain file of the level")
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
-    parser.add_argument("--tile-chains", help="the tile's chain definitions (top only)")
     parser.add_argument("--tile-netlist", help="the tile's final netlist (top only)")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's Verilog cell models")
     parser.add_argument("--out", required=True, help="folder for the bench, its cell models and file list")
@@ -705,6 +740,8 @@ def main():
         for chain in chains:
             if chain["index"] >= ports["scan_in"][1]:
                 refuse(f"chain {chain['index']} has no scan_in port")
+        if len(chains) != ports["scan_out"][1]:
+            refuse(f"{arguments.chains}: {len(chains)} chains for {ports['scan_out'][1]} scan_out bits")
         max_length = max(chain["length"] for chain in chains)
         flops = sum(chain["length"] for chain in chains)
 
