@@ -552,6 +552,15 @@ start again.
        allocation that raises an ERR bit, to the counter or bit changing
      - 4 ``core_clk`` cycles
 
+A read of a core register also returns a value of a minimum age. The core
+takes the value at the ``core_clk`` edge at which it raises its
+acknowledge, and holds it until the next access. The acknowledge needs two
+``apb_clk`` edges through its synchronizer and a third to load the
+response ahead of ``pready``, so the value is taken at least 3 ``apb_clk``
+cycles before the edge at which the transfer completes. At the bench's
+clock ratio (1.0 ns and 10.03 ns) a counter that counts in every cycle
+therefore reads at least 30 short of its value at completion.
+
 Error cases
 -----------
 

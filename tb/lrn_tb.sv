@@ -462,6 +462,19 @@ module lrn_tb;
   bit        request_write;
   bit [11:0] request_address;
   bit [31:0] request_data;
+  longint    edge_counts [$];  // a counter read's count at each apb_clk edge of its transfer
+  longint    read_limit;
+
+  function automatic bit is_counter(bit [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    return address == ADDR_RETIRED || address == ADDR_LANE_WRITES || (word >= 8 && word <= 23);
+  endfunction
+
+  function automatic void note_edge_count(bit [11:0] address);
+    if (is_counter(address))
+      edge_counts.push_back(counter_now(address));
+  endfunction
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata);
     request_write   = write;
@@ -488,6 +501,8 @@ module lrn_tb;
       err_write_open = write && address[11:2] == ADDR_ERR[11:2];
       @(posedge apb_clk);
       #1;
+      edge_counts.delete();
+      note_edge_count(address);
       start       = $realtime;
       core_down   = !rst_n && start > core_fall_time + 4.0 * APB_PERIOD;
       core_alive  = rst_n && core_up && start > core_rise_time + 12.0 * APB_PERIOD + 11.0 * core_period;
@@ -498,6 +513,7 @@ module lrn_tb;
       apb_pwdata  = wdata;
       @(posedge apb_clk);
       #1;
+      note_edge_count(address);
       apb_penable = 1'b1;
       apb_waits   = 0;
       forever begin
@@ -511,17 +527,21 @@ module lrn_tb;
         end
         @(posedge apb_clk);
         #1;
+        note_edge_count(address);
       end
       apb_rdata  = apb_prdata;
       apb_err    = apb_pslverr;
       core_down  = core_down && !rst_n;
-      core_alive = core_alive && rst_n;
+      core_alive = core_alive && rst_n && core_fall_time < start;
       @(posedge apb_clk);
       if (write && !apb_err)
         note_write(address, wdata);
       err_write_open    = 1'b0;
       access_core_alive = core_alive;
       #1;
+      note_edge_count(address);
+      if (edge_counts.size() > 0)
+        read_limit = edge_counts[edge_counts.size() > 3 ? edge_counts.size() - 4 : 0];
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
       apb_pwrite  = 1'(traffic.random32());
@@ -593,13 +613,14 @@ module lrn_tb;
   endfunction
 
   // A counter read while traffic runs must lie between its value a few cycles
-  // before the request and its value at completion.
+  // before the request and its value at the apb_clk edge three cycles before
+  // completion, the last edge at which the core can have taken it.
   task automatic read_in_traffic(bit [11:0] address);
     longint low;
     longint high;
     low = counter_now(address) - 4;
     apb_access(1'b0, address, traffic.random32());
-    high = counter_now(address);
+    high = read_limit;
     if ((apb_err && access_core_alive) || (!apb_err && (longint'(apb_rdata) < low || longint'(apb_rdata) > high)))
       fail($sformatf("counter %03x read %0d in traffic, expected %0d to %0d", address, apb_rdata, low, high));
   endtask
@@ -1477,14 +1498,19 @@ module lrn_tb;
     wait_enabled();
     check_all_registers();
 
-    // an access waiting when the core enters reset must still complete
+    // an access waiting when the core enters reset ends with pslverr
+    // The reset falls in the first access-phase cycle, so the request is out
+    // and unanswered when the APB side sees the core go down. It is short, so
+    // the fresh ENABLE copy lands on a core that is already running.
     fork
       apb_access(1'b0, ADDR_LANE_WRITES, traffic.random32());
       begin
-        core_wait(3);
-        core_reset_pulse(30);
+        wait (apb_psel && apb_penable);
+        core_reset_pulse(8);
       end
     join
+    if (!apb_err)
+      fail($sformatf("access waiting when the core entered reset ended without pslverr after %0d wait states", apb_waits));
     wait_enabled();
 
     // reset during a stall with rows held in R2 and R3, then their tags reused
