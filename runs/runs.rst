@@ -131,6 +131,28 @@ failing test.
      - 3,036
      - ``lrn_tile-shift`` SIGNOFF PASS, recorded. IR 0.074%, 1.66 mW. A
        first try failed power: the bench ran the tile's clock at 1 ns
+   * - t5
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS against the limits with the outline
+       goal (die area 5,119.1 of at most 5,120 um2), same layout as t3,
+       bench of cd0f31a. About an hour, beside the top's runs
+   * - t6
+     - tile
+     - sign-off
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS, as t5. IR 0.074%, 1.66 mW
    * - p7
      - top
      - sign-off (partial)
