@@ -20,6 +20,8 @@ include scripts/checks.mk
 
 # HAND-OFF VIEWS
 include scripts/handoff_chains.mk
+include scripts/ir_maps.mk
+include scripts/handoff.mk
 
 # PROTOCOL MODELS (outside CI)
 include protocol/protocol.mk

@@ -20,6 +20,24 @@ set_load 4 [all_outputs]
 # outputs take it off. 1 ps on each side keeps each budget at its limit after rounding.
 if {[info exists arrival_clock]} {
     set arrival [mean_clock_arrival $arrival_clock]
+    # The helper's copy for the router's timer measures rising-edge registers alone, and gives 0 where every register
+    # takes the clock inverted. The falling edge's arrival is then measured here, the same way, in this session's
+    # only corner.
+    if {$arrival == 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [get_clocks $arrival_clock]
+        set fall_edge [sta::time_sta_ui [lindex [[lindex [get_clocks $arrival_clock] 0] waveform] 1]]
+        set arrivals {}
+        foreach pin [all_registers -fall_clock $arrival_clock -edge_triggered -clock_pins] {
+            with_output_to_variable text [list report_arrival -digits 6 $pin]
+            if {[regexp "\\($arrival_clock v\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                lappend arrivals [expr {($early + $late) / 2 - $fall_edge}]
+            }
+        }
+        if {![llength $arrivals]} {
+            error "lrn_top_ports.sdc: no register of $arrival_clock has an arrival"
+        }
+        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
     unset arrival_clock
     set input_max [expr {$arrival + 1}]
     set input_min [expr {$arrival - 1}]

@@ -52,7 +52,8 @@ top-synth: $(TOP)/synth.v
 $(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(TOP)/$(stage).odb))
 top-ir: $(TOP)/reports/ir_pdn.txt
 top-gds: $(TOP)/lrn_top.gds
-top-views: $(foreach corner,slow typical fast,$(TOP)/views/lrn_top_$(corner).lib)
+top-views: $(foreach mode,func shift capture,$(foreach corner,slow typical fast,\
+    $(TOP)/views/lrn_top_$(mode)_$(corner).lib $(TOP)/views/lrn_top_$(mode)_$(corner).sdc))
 top-pictures: $(TOP)/reports/layout.png
 top: top-gds top-views top-pictures
 
