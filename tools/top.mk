@@ -8,10 +8,11 @@ build/lrn_top/place.def build/lrn_top/scan_chains.txt: build/lrn_top/place.odb ;
 
 build/lrn_top/finish.def build/lrn_top/lrn_top.v build/lrn_top/lrn_top.spef build/lrn_top/lrn_top.lef: build/lrn_top/finish.odb ;
 
-# Each corner's timing view is written in a session of its own.
-build/lrn_top/views/lrn_top_%.lib: build/lrn_top/stamps/views.sha
+# Each mode and corner has a session of its own, which writes the timing view and the SDC as held (stem MODE_CORNER).
+build/lrn_top/views/lrn_top_%.lib build/lrn_top/views/lrn_top_%.sdc: build/lrn_top/stamps/views.sha
 	@mkdir -p build/lrn_top/views build/lrn_top/logs
-	VIEW_CORNER=$* $(PNR) flow/top/views.tcl > build/lrn_top/logs/views_$*.log 2>&1 \
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) TOP_VIEWS=build/lrn_top/views \
+	    $(PNR) flow/top/views.tcl > build/lrn_top/logs/views_$*.log 2>&1 \
 	    || (tail -30 build/lrn_top/logs/views_$*.log; exit 1)
 
 # The router writes the GDS, with the kit's cells and the tile's own GDS merged in.
