@@ -221,4 +221,25 @@ failing test.
      - 6,398
      - ``lrn_top-shift``, SIGNOFF FAIL on the same four checks as p11. Tiles
        at their shift power: 17.8 mW, IR 0.22% / 0.24%
-
+   * - p13
+     - top
+     - sign-off
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-func`` SIGNOFF PASS (``top-signoff-3``): shift budgets from
+       the extracted mean arrival, ``scan_in[39]`` on ``apb_clk``. Same
+       layout as p11, constraints of 435eaaa. 96.5 mW, IR 1.37%
+   * - p14
+     - top
+     - sign-off
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-shift`` SIGNOFF PASS, as p13. 17.8 mW, IR 0.24%
