@@ -76,13 +76,14 @@ Open:
 - One control mutant survives (91 in `rtl/top_regs.sv`): it lets the core recover one `apb_clk` cycle sooner after a
   core reset, which no port can tell from the design and every stated bound allows (`runs/top-mutants.rst`).
 - The flow's own shift budgets still count hold from the ideal edge on the scan inputs, and its output minimum is
-  weaker than sign-off's. Carrying sign-off's form into the flow made the scan outputs miss both shift hold and func
-  setup on a rebuild, and was reverted (`runs/top-signoff-3.rst`).
+  weaker than sign-off's, and in func it still times `scan_in[39]` on `core_clk`. Carrying sign-off's form into the
+  flow made the scan outputs miss both shift hold and func setup on a rebuild, and was reverted
+  (`runs/top-signoff-3.rst`). Sign-off's stricter output minimum is met without repair (+21.3 ps at FF).
 - `make signoff` has not yet been run from a clean checkout, so its wall time is estimated from the parts: the
   tile's layout about 8 minutes and the top's 10, the tile's runs about an hour beside the top's layout, and each top
   run about 4 hours after the tile's run of its workload, about 5 hours 10 minutes in all,
   most of it the constraint audit, which traces each of the top's 4,922 ports in every mode on one core. The top's
-  runs set the time, and the release run is left for the next session.
+  runs set the time. That run has not been made.
 - Release 1.0 is not made: it waits for that clean run and `signoff run --release` at each level.
 
 ## Using the repository
