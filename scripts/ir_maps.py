@@ -428,8 +428,8 @@ def make_maps(run, out):
         stem = f"{level}_{workload}_{rail}"
         title = f"{level} {workload} {rail} static drop, {POWER_SCALE}x power"
         grid = bin_nodes(nodes, die, bin_um)
-        write_grid(out / f"{stem}.csv", f"{title}: static drop of each {bin_um:g} um bin, scaled from {source}",
-                   die, bin_um, grid)
+        write_grid(out / f"{stem}.csv", f"{level} {workload} {rail}: static drop in each {bin_um:g} um bin at "
+                   f"{POWER_SCALE} times the power of {source}", die, bin_um, grid)
         draw_map(out / f"{stem}.png", title, die, macros, macro_nodes, grid, bin_um, worst, mean_mv, run.name)
         worst_mv = worst[3] * POWER_SCALE * 1e3
         result = {"level": level, "workload": workload, "rail": rail, "run": run.name,
