@@ -20,10 +20,11 @@ set_load 4 [all_outputs]
 # outputs take it off. 1 ps on each side keeps each budget at its limit after rounding.
 if {[info exists arrival_clock]} {
     set arrival [mean_clock_arrival $arrival_clock]
-    # The helper's copy for the router's timer measures rising-edge registers alone, and gives 0 where every register
-    # takes the clock inverted. The falling edge's arrival is then measured here, the same way, in this session's
-    # only corner.
-    if {$arrival == 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # The helper's copy for the router's timer, which lacks OpenSTA's set_input_delay_cmd, measures rising-edge
+    # registers alone and gives 0 where every register takes the clock inverted. The falling edge's arrival is then
+    # measured here, the same way, in this session's only corner. Elsewhere a 0 means ideal clocks, and stays.
+    if {$arrival == 0 && [info commands ::sta::set_input_delay_cmd] eq ""
+            && [info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [get_clocks $arrival_clock]
         set fall_edge [sta::time_sta_ui [lindex [[lindex [get_clocks $arrival_clock] 0] waveform] 1]]
         set arrivals {}
