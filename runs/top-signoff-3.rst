@@ -83,6 +83,26 @@ outputs meet sign-off's minimum without repair on this layout (+21.3 ps at
 FF). The flow still times ``scan_in[39]`` on ``core_clk`` in func, where
 setup from the scan inputs is not checked and the shift padding covers hold.
 
+The port file under the router's timer
+--------------------------------------
+
+The router's timer carries its own copy of the sign-off helper, which
+measures rising-edge registers alone, so in the flow's views and in our flat
+timing ``mean_clock_arrival scan_clk`` gave 0 and the shift budgets lacked
+the clock tree. The port file now measures the falling edge itself there
+(394.0 ps at slow in the views' sessions, which set no driving cell). A
+first version did so wherever the helper gave 0, and CI's early sign-off on
+the synthesized netlist, which has ideal clocks, then read 8.4 ns:
+
+::
+
+   FAIL  sdc   input_delay/shift: apb_paddr[10], ... : [8.379, 8.781] ns as written at SS
+
+The measurement now runs only where OpenSTA's ``set_input_delay_cmd`` is
+missing, which is how the helper itself tells the router's timer apart, and
+the early run passes again. The layout and its views are the same byte for
+byte.
+
 Results
 -------
 
