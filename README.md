@@ -94,8 +94,8 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
-top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took 25
-minutes on this machine, with an empty environment, at commit 6d4dee2 beside the top's sign-off runs.
+top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took 22
+minutes on this machine, with an empty environment, at commit 12990e7.
 
 | Target | What it does |
 |---|---|
