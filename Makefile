@@ -59,19 +59,22 @@ floorplan-check: $(TILE)/place.def
 # tile's run of its workload, whose power it takes. The own checks and the chain simulation need only the final
 # netlists, so they run beside the top's runs. Threads are pinned: at most 8 for a layout, 4 for a tile run and 5
 # for a top run, so that no phase asks for more than the 15 cores.
+# RELEASE=1 applies the release bars, under which an open item fails; a release compares its figures with
+# runs/signoff.csv and writes none, so it replaces --record.
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -j 4
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift signoff-own
 signoff:
 	$(SIGNOFF_MAKE) signoff-top-func signoff-top-shift signoff-own
 
 signoff-tile-func signoff-tile-shift: signoff-tile-%: tile
-	signoff run signoff/lrn_tile.toml -j 4 -D workload=$* --record
+	signoff run signoff/lrn_tile.toml -j 4 -D workload=$* $(SIGNOFF_BARS)
 
 signoff-top-func: top signoff-tile-func
-	signoff run signoff/lrn_top.toml -j 5 -D workload=func --record
+	signoff run signoff/lrn_top.toml -j 5 -D workload=func $(SIGNOFF_BARS)
 
 signoff-top-shift: top signoff-tile-shift
-	signoff run signoff/lrn_top.toml -j 5 -D workload=shift --record
+	signoff run signoff/lrn_top.toml -j 5 -D workload=shift $(SIGNOFF_BARS)
 
 signoff-own: tile top
 	$(MAKE) --no-print-directory own-checks chain-sim-tile chain-sim-top
