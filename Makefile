@@ -39,9 +39,11 @@ function:
 	signoff run signoff/lrn_tile.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lrn_tile
 
 # EARLY SIGN-OFF OF THE TOP
-# CI does not place the top, so its constraints are held early against the synthesized netlist.
+# CI does not place the top, so its constraints are held early against the synthesized netlist, whose tiles are
+# untimed boxes since CI builds no tile views.
 .PHONY: top-early-synth
-top-early-synth: $(TOP)/synth.v
+top-early-synth:
+	$(MAKE) --no-print-directory $(TOP)/synth.v TILE_VIEWS=
 	signoff run signoff/lrn_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/lrn_top.early
 
 # FLOORPLAN AND SCAN TARGETS

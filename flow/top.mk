@@ -5,13 +5,14 @@ TOP_SDC := constraints/lrn_top_func.sdc constraints/lrn_top_shift.sdc constraint
     constraints/lrn_top_flow.sdc constraints/lrn_top_ports.sdc
 TOP_STAGES := floorplan pins pdn scan place cts route eco finish
 
-# The tiles enter as their abstract and, once written, their timing views.
+# The tiles enter as their abstract and their timing views, which every stage of the top waits for. Only the early
+# synthesis of continuous integration, which builds no tile, sets TILE_VIEWS empty and keeps the tile an untimed box.
 TILE_LEF ?= $(TILE)/lrn_tile.lef
 TILE_SLOW_LIB ?= $(TILE)/views/lrn_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE)/views/lrn_tile_fast.lib
 TILE_TYPICAL_LIB ?= $(TILE)/views/lrn_tile_typical.lib
 TILE_GDS ?= $(TILE)/lrn_tile.gds
-TILE_VIEWS := $(wildcard $(TILE_SLOW_LIB) $(TILE_FAST_LIB))
+TILE_VIEWS ?= $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB TILE_GDS
 export TOP_BUILD := $(TOP)
 export TOP_FLOW_SDC := constraints/lrn_top_flow.sdc
@@ -44,7 +45,8 @@ top_inputs_pictures := $(TOP)/place.def $(TOP)/finish.def flow/top/pictures.tcl 
 $(TOP)/stamps/%.sha: FORCE
 	@scripts/content_stamp.sh $@ $(top_inputs_$*)
 
-$(foreach step,synth $(TOP_STAGES) ir gds views pictures,$(eval $(TOP)/stamps/$(step).sha: $(filter $(TOP)/%,$(top_inputs_$(step)))))
+# Built inputs, the tile's included, are made first: a stamp of a missing file fails.
+$(foreach step,synth $(TOP_STAGES) ir gds views pictures,$(eval $(TOP)/stamps/$(step).sha: $(filter $(TOP)/% $(TILE)/%,$(top_inputs_$(step)))))
 
 # STAGE TARGETS
 .PHONY: top-synth $(addprefix top-,$(TOP_STAGES)) top-ir top-gds top-views top-pictures top top-ci top-early top-check
