@@ -17,11 +17,12 @@ export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB TILE_GDS
 export TOP_BUILD := $(TOP)
 export TOP_FLOW_SDC := constraints/lrn_top_flow.sdc
 
-# Synthesis keeps each tile a box, timed by its view where one exists.
+# Synthesis keeps each tile a box, timed by its view where one exists. The settings are private, so that the tile's
+# own synthesis, a prerequisite here, does not inherit them.
 RTL_lrn_top := $(TOP_RTL)
-$(TOP)/synth.v: export BLACKBOXES := lrn_tile
-$(TOP)/synth.v: export KEEP_MODULES := top_column
-$(TOP)/synth.v: export BLOCK_LIBS := $(filter %_slow.lib,$(TILE_VIEWS))
+$(TOP)/synth.v: private export BLACKBOXES := lrn_tile
+$(TOP)/synth.v: private export KEEP_MODULES := top_column
+$(TOP)/synth.v: private export BLOCK_LIBS := $(filter %_slow.lib,$(TILE_VIEWS))
 
 # Each stage's inputs: the checkpoint of the stage before, its scripts and the constraints it reads.
 top_read := flow/top/read.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_VIEWS)
