@@ -18,34 +18,34 @@ handoff: handoff-chains ir-maps
 # BAD INPUTS
 # Each case must be refused for its reason before anything is copied: a missing top view, a tile view that is not
 # the one the top was signed off with, and a shift SDC whose budgets count from an arrival of 0 ps.
-HANDOFF_CASES := $(HANDOFF_DIR)/cases/handoff
+HANDOFF_BUNDLE_CASES := $(HANDOFF_DIR)/cases/handoff
 HANDOFF_ZEROS := 0000000000000000000000000000000000000000000000000000000000000000
 HANDOFF_CHANGED := lrn_tile_slow.lib: [0-9a-f]* now. $(HANDOFF_ZEROS) in lrn_top-func
 HANDOFF_ZERO_ARRIVAL := lrn_top_shift_slow.sdc: its port budgets count from a register arrival of 0 ps
 
 # $(1) case, $(2) options, $(3) reason
-handoff_refused = if $(handoff_collect) $(2) --chains $(HANDOFF_DIR) --out $(HANDOFF_CASES)/$(1)/out \
-        2> $(HANDOFF_CASES)/$(1)/refusal.log; then echo "handoff-cases: $(1) accepted"; exit 1; fi; \
-    grep -q "$(3)" $(HANDOFF_CASES)/$(1)/refusal.log || (cat $(HANDOFF_CASES)/$(1)/refusal.log; exit 1); \
-    head -3 $(HANDOFF_CASES)/$(1)/refusal.log | sed "s/^/$(1): /"
+bundle_refused = if $(handoff_collect) $(2) --chains $(HANDOFF_DIR) --out $(HANDOFF_BUNDLE_CASES)/$(1)/out \
+        2> $(HANDOFF_BUNDLE_CASES)/$(1)/refusal.log; then echo "handoff-cases: $(1) accepted"; exit 1; fi; \
+    grep -q "$(3)" $(HANDOFF_BUNDLE_CASES)/$(1)/refusal.log || (cat $(HANDOFF_BUNDLE_CASES)/$(1)/refusal.log; exit 1); \
+    head -3 $(HANDOFF_BUNDLE_CASES)/$(1)/refusal.log | sed "s/^/$(1): /"
 
 handoff-cases:
-	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/missing_view/views
-	$(call handoff_refused,missing_view,--top-views $(HANDOFF_CASES)/missing_view/views,lrn_top_func_slow.lib)
-	mkdir -p $(HANDOFF_CASES)/changed_tile_view/signoff/lrn_top-func
+	@rm -rf $(HANDOFF_BUNDLE_CASES) && mkdir -p $(HANDOFF_BUNDLE_CASES)/missing_view/views
+	$(call bundle_refused,missing_view,--top-views $(HANDOFF_BUNDLE_CASES)/missing_view/views,lrn_top_func_slow.lib)
+	mkdir -p $(HANDOFF_BUNDLE_CASES)/changed_tile_view/signoff/lrn_top-func
 	for run in $(filter-out lrn_top-func,$(HANDOFF_RUNS)); do \
-	    ln -s $(abspath $(HANDOFF_SIGNOFF))/$$run $(HANDOFF_CASES)/changed_tile_view/signoff/$$run; \
+	    ln -s $(abspath $(HANDOFF_SIGNOFF))/$$run $(HANDOFF_BUNDLE_CASES)/changed_tile_view/signoff/$$run; \
 	done
-	ln -s $(abspath $(HANDOFF_SIGNOFF))/lrn_top-func/parasitics $(HANDOFF_CASES)/changed_tile_view/signoff/lrn_top-func
+	ln -s $(abspath $(HANDOFF_SIGNOFF))/lrn_top-func/parasitics $(HANDOFF_BUNDLE_CASES)/changed_tile_view/signoff/lrn_top-func
 	sed -E 's|("build/lrn_tile/views/lrn_tile_slow.lib": *")[0-9a-f]+|\1$(HANDOFF_ZEROS)|' \
-	    $(HANDOFF_SIGNOFF)/lrn_top-func/report.json > $(HANDOFF_CASES)/changed_tile_view/signoff/lrn_top-func/report.json
-	$(call handoff_refused,changed_tile_view,--signoff $(HANDOFF_CASES)/changed_tile_view/signoff,$(HANDOFF_CHANGED))
-	mkdir -p $(HANDOFF_CASES)/zero_arrival/views
+	    $(HANDOFF_SIGNOFF)/lrn_top-func/report.json > $(HANDOFF_BUNDLE_CASES)/changed_tile_view/signoff/lrn_top-func/report.json
+	$(call bundle_refused,changed_tile_view,--signoff $(HANDOFF_BUNDLE_CASES)/changed_tile_view/signoff,$(HANDOFF_CHANGED))
+	mkdir -p $(HANDOFF_BUNDLE_CASES)/zero_arrival/views
 	for view in $(abspath $(wildcard $(HANDOFF_TOP_VIEWS)/lrn_top_*)); do \
-	    ln -s $$view $(HANDOFF_CASES)/zero_arrival/views/; \
+	    ln -s $$view $(HANDOFF_BUNDLE_CASES)/zero_arrival/views/; \
 	done
-	rm -f $(HANDOFF_CASES)/zero_arrival/views/lrn_top_shift_slow.sdc
+	rm -f $(HANDOFF_BUNDLE_CASES)/zero_arrival/views/lrn_top_shift_slow.sdc
 	sed 's/^\(# budgets count from a mean register arrival of \).* ps$$/\10.0 ps/' \
-	    $(HANDOFF_TOP_VIEWS)/lrn_top_shift_slow.sdc > $(HANDOFF_CASES)/zero_arrival/views/lrn_top_shift_slow.sdc
-	$(call handoff_refused,zero_arrival,--top-views $(HANDOFF_CASES)/zero_arrival/views,$(HANDOFF_ZERO_ARRIVAL))
+	    $(HANDOFF_TOP_VIEWS)/lrn_top_shift_slow.sdc > $(HANDOFF_BUNDLE_CASES)/zero_arrival/views/lrn_top_shift_slow.sdc
+	$(call bundle_refused,zero_arrival,--top-views $(HANDOFF_BUNDLE_CASES)/zero_arrival/views,$(HANDOFF_ZERO_ARRIVAL))
 	@echo "handoff-cases: 3 bad inputs refused"
