@@ -11,8 +11,10 @@ fixed for all fourteen, and the fixes are part of the specification.
 Figures in the failing cases are estimates from the kit's Liberty and RC
 values, not results of runs. A fault is serious where it breaks function or
 a target outright, and moderate where it breaks a check or holds only in a
-narrower case. A row is closed once the run that covers it passed, and the
-runs themselves are recorded in ``runs/``.
+narrower case. A row is closed once the run that covers it passed. The
+status names that run, and the runs themselves are recorded in ``runs/``.
+The release runs are p15 and p16 (``lrn_top``) and t7 and t8 (``lrn_tile``),
+with the own scripts that ``make signoff`` runs beside them.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,9 @@ runs themselves are recorded in ``runs/``.
        outputs are budgeted at 800 ps and ``vec_ready`` at 300 ps.
      - Flat timing and skew script (tile 3's ``vec_next_tag`` to column 0's
        grants). Bench runs workload and latency.
-     - Closed. The workload run reads 100% and the latency run 5 cycles. Flat, tile 3's tag reaches column 0's grants with +109.3 ps at SS.
+     - Closed. The workload run reads 100% and the latency run 5 cycles
+       (p15). In ``make check-flat``, tile 3's tag reaches column 0's grants
+       with +109.3 ps at SS.
    * - 2
      - On a west-to-east trunk, tile 3's clock pin sees the edge 120 to
        150 ps after tile 0's. A path from tile 3 into tile 0's gate enables
@@ -47,7 +51,8 @@ runs themselves are recorded in ``runs/``.
        spine-facing edge, and the top's insertion is budgeted from the
        farthest tap.
      - Flat timing and skew script after the top's clock tree.
-     - Closed. Flat register clock skew is 34.8 ps at SS and 29.4 ps at FF.
+     - Closed. Flat register clock skew is 34.8 ps at SS and 29.4 ps at FF
+       (``make check-flat``).
    * - 3
      - Behind a plain clock multiplexer the inverted scan branch rests high,
        so raising ``scan_en`` gives the even tiles and the top a rising edge
@@ -60,7 +65,10 @@ runs themselves are recorded in ``runs/``.
        free and timed in shift.
      - Chain simulation over whole patterns on the final netlists.
        ``tests/cases/clk_sel_tb.sv``.
-     - Closed. The chain simulation passes on the final netlists, and a netlist with plain muxes fails the even chains.
+     - Closed. The chain simulation passes on the final netlists
+       (``make chain-sim-tile chain-sim-top``). The tile's chain bench, run
+       as an even tile with a plain multiplexer model for the selector,
+       fails (``make chain-sim-cases``).
    * - 4
      - After an even number of CTRL writes the request toggle is back at 0.
        A core reset alone clears the core's ENABLE, sees no toggle and never
@@ -71,7 +79,7 @@ runs themselves are recorded in ``runs/``.
        copy is the master.
      - Bench runs core_reset and apb_reset, each after an even and an odd
        number of writes. ``tests/cases/top_regs_tb.sv``.
-     - Closed. Both runs and the unit bench pass.
+     - Closed. Both runs (p15) and the unit bench (``make unit``) pass.
    * - 5
      - With interleaved bumps each rail has a bump every 100 um, twice the
        area per bump of the kit's measured case. At about 1.4 W/mm2 the top
@@ -82,7 +90,9 @@ runs themselves are recorded in ``runs/``.
        top IR run at floorplan comes before the grid is frozen.
      - Signoff ir in both workload variants, first with estimated tile
        power at floorplan.
-     - Closed. The top drops 1.20% on VDD and 1.37% on VSS in the func workload and 0.22% and 0.24% in the shift workload, with each tile at its own shift power, against its 2.0% share.
+     - Closed. The top drops 1.20% on VDD and 1.37% on VSS in the func
+       workload (p15) and 0.22% and 0.24% in the shift workload (p16), with
+       each tile at its own shift power, against its 2.0% share.
    * - 6
      - ``rst_n`` falls 300 ps before an edge while ``bank0_valid`` and
        ``bank0_ready`` are 1. The ready flop, reset synchronously, is still
@@ -93,7 +103,7 @@ runs themselves are recorded in ``runs/``.
        synchronizer's output.
      - Bench run core_reset, with ``rst_n`` asserted mid-cycle while rows
        stream, and its check that no port takes a transfer in reset.
-     - Closed. core_reset passes.
+     - Closed. core_reset passes (p15).
    * - 7
      - In shift the APB and core flops take the inverted scan clock through
        branches about 200 ps apart. A chain hop from an APB flop to a core
@@ -104,7 +114,8 @@ runs themselves are recorded in ``runs/``.
        as well as in func.
      - Shift hold at the fast corner on ``lrn_top``. The floorplan and scan
        target check.
-     - Closed. Chain 39 holds the APB flops alone, and shift hold at FF is met.
+     - Closed. Chain 39 holds the APB flops alone (``make floorplan-check``),
+       and shift hold at FF is met (p16).
    * - 8
      - Stitching by placement in the west region can put a synchronizer's
        first stage last on a chain, beside ``scan_out``, which the crossing
@@ -113,7 +124,8 @@ runs themselves are recorded in ``runs/``.
      - Stitching keeps first stages off chain ends and keeps the stages of
        each synchronizer adjacent.
      - Signoff crossings in every mode. The floorplan and scan target check.
-     - Closed. Crossings pass in every mode at both levels.
+     - Closed. Crossings pass in every mode at both levels (p15, p16, t7,
+       t8).
    * - 9
      - Load A to register 8 has half its lanes delayed by a bank conflict,
        load B to register 8 is written in full, and A's late lanes then
@@ -122,7 +134,7 @@ runs themselves are recorded in ``runs/``.
      - The issuer must not have two loads to one destination in flight. The
        block detects it and sets ``ERR.DEST_BUSY``.
      - Bench run errors, with the older load delayed.
-     - Closed. errors passes.
+     - Closed. errors passes (p15).
    * - 10
      - With the four column vectors ORed only at R5, the spine's cuts carry
        1,056 to 4,224 wires, and the last needs about 211% of the 2,005 M4
@@ -131,7 +143,9 @@ runs themselves are recorded in ``runs/``.
      - The R4 vectors are ORed column by column on their way east, so every
        cut carries one vector and the select inputs, about 1,170 wires.
      - The top's global-route congestion map.
-     - Closed. Overflow stays within the router's reserve, with 0 routing violations.
+     - Closed. The top's global route reports an overflow of 3 tracks, within
+       the router's reserve, and detailed routing ends with 0 violations
+       (``make top``).
    * - 11
      - About 7,200 flops, 4,224 AO22, 3,168 OR2 and 5,000 control cells make
        about 20,000 top cells against the 16,000 planned, and a synchronous
@@ -140,7 +154,8 @@ runs themselves are recorded in ``runs/``.
      - Only control state is reset. The planned size is corrected from the
        first synthesis, without padding or cutting function.
      - First synthesis cell count.
-     - Closed, with sizes off the plan. Synthesis gives 13,630 cells a tile and 27,515 at the top.
+     - Closed, with sizes off the plan. Synthesis gives 13,630 cells a tile
+       and 27,515 at the top (``make tile-synth top-synth``).
    * - 12
      - In func ``scan_clk`` rests low, so a bare inverted scan branch rests
        high and its gate's latch never opens. A latch that powers up at 1
@@ -150,7 +165,8 @@ runs themselves are recorded in ``runs/``.
      - ``scan_clk_n`` is NOT ``scan_clk`` AND ``test_mode``, so the branch
        rests low in func and the latch clears.
      - ``tests/cases/clk_sel_tb.sv``.
-     - Closed. The unit bench passes, and fails with a plain inverter.
+     - Closed. The unit bench passes, and fails with a plain inverter
+       (``make unit``).
    * - 13
      - With the APB flops' scan branch enabled by ``test_mode`` alone, the
        closing ``scan_clk`` pulse before capture reaches them as a rising
@@ -160,7 +176,9 @@ runs themselves are recorded in ``runs/``.
        ``scan_en``, so the APB flops get no clock in capture.
      - ``tests/cases/clk_sel_tb.sv``. Chain simulation over whole patterns on
        the final netlists.
-     - Closed. The unit bench and the chain simulation pass, and a netlist with the gate on test_mode alone fails chain 39.
+     - Closed. The unit bench and the chain simulation pass (``make unit``,
+       ``make chain-sim-top``). No case runs with the gate on ``test_mode``
+       alone, so that failure is argued, not shown.
    * - 14
      - A row stalled in R3 sits behind a closed clock gate. A core reset
        clears the grants but never reaches the row's valid bit, so after the
@@ -169,4 +187,7 @@ runs themselves are recorded in ``runs/``.
      - The gate enables of R2, R3 and every other gated control register
        are forced open while the reset synchronizer's output is asserted.
      - Bench run core_reset, with the reset asserted during a stall.
-     - Closed. core_reset passes, and fails without the forcing.
+     - Closed. core_reset passes (p15). No bench variant removes the
+       forcing, so its failure without it is shown only by the pipeline
+       model's run with ``FLAWED_RESET`` (``pipeline_closed_gates``,
+       counterexample 1 in the protocol notes).

@@ -81,8 +81,8 @@ target that makes it.
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
 extractions of a layout are the same file, and each level hands off one
 SPEF for every RC corner. It is the extraction that sign-off timed. The
-router's own extraction, from which the Liberty views are written, reads
-8 to 9% more wire capacitance and is not handed off.
+router's own extraction, from which the Liberty views are written, is not
+handed off.
 
 The top's SDC of each mode and corner is written by the timer of the session
 that writes its Liberty view, once the parasitics are read. The port budgets
@@ -92,8 +92,9 @@ arrival of the falling edge of ``scan_clk``, which the last line of the file
 records. The SDC therefore needs no file outside the hand-off. The hand-off
 refuses an SDC that records an arrival of 0 ps, because that means the
 session found no register to measure. The tile's SDCs are the committed
-constraints. They read the sign-off helper ``/opt/signoff/sdc.tcl``, which
-is not handed off.
+constraints. They source the sign-off command's SDC procedures
+(``sdc.tcl`` in its installation), which are not handed off, so the tile's
+SDCs do not stand alone outside an installation of that command.
 
 Both levels' Liberty views are written with ``port_drivers`` set to 0, so
 that the port files set no driving cell on the inputs. The drivers outside,
@@ -261,9 +262,9 @@ able to rest low, and ``test_mode`` and ``scan_en`` driven directly.
 Chains
 ~~~~~~
 
-The 40 chains of ``lrn_top`` as the hand-off file
-``build/handoff/lrn_top/lrn_top.chains`` gives them, written by
-``make handoff-chains`` from the final layouts. They hold 39,476 flops, and
+The table gives the 40 chains of ``lrn_top`` as they stand in the hand-off
+file ``build/handoff/lrn_top/lrn_top.chains``, which ``make handoff-chains``
+writes from the final layouts. They hold 39,476 flops, and
 the longest chain has 1,030. A chain that inverts at ``scan_out``
 delivers every bit shifted into it complemented.
 
@@ -454,9 +455,9 @@ it.
 
 The simulation runs 8 patterns of random load data. The functional inputs
 are drawn again for each pattern, so that the clock gates open in some
-patterns and not in others. In our run of ``make chain-sim-top`` on the
-current final netlists (seed 1) all 40 chains pass with no mismatch, and
-26,714 of the 39,476 flops take a new value in at least one capture.
+patterns and not in others. In the release run (seed 1) all 40 chains pass
+with no mismatch, and 26,714 of the 39,476 flops take a new value in at
+least one capture.
 
 Power
 -----
@@ -670,8 +671,9 @@ No view is committed. ``make tile top`` builds the layouts and their
 views, ``make signoff`` judges them, and ``make handoff`` collects them with
 the chain files and IR maps. The README says which runs signed off which
 layout and what stays open. The figures that the chip needs most are the
-insertion of ``core_clk`` (the block's registers at a mean of 322 ps from
-the port at SS in our flat timing, of which 100 to 130 ps lie inside a tile by its view), the
+insertion of ``core_clk`` (the top's own registers at a mean of 322 ps
+from the port at SS in ``make check-flat``, and the tiles' registers at
+313.8 to 337.1 ps, of which 100 to 130 ps lie inside a tile by its view), the
 chain lengths (1,006 or 1,007 flops a tile chain, 1,029 or 1,030 on the
 top's core chains and 72 on the APB chain), and the block's power in both
 workloads with the IR figures above.

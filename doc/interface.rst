@@ -111,7 +111,7 @@ Rules:
   ``CTRL.ENABLE`` (core copy) was 0. Rows already taken still drain.
 * A tile holds up to ``QUEUE_DEPTH`` + 2 rows (queue, R2 and R3).
   ``bank<i>_ready`` falls when the queue is full. ``QUEUE_DEPTH`` is a
-  parameter of the tile, 3 as planned and 2 to 4 legal.
+  parameter of the tile, 4 as built (6 rows a tile) and 2 to 4 legal.
 * A bank may send a row only for a load that has been allocated, at the same
   edge as the row or earlier.
 

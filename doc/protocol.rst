@@ -276,8 +276,8 @@ Findings and decisions
    on ``ld_tag``. It reaches the select two edges later and is never dropped.
 8. The plan says that R2 holds whenever R3 holds. The design, and the model,
    also let an empty R2 take the head of R1 while R3 holds. The select reads
-   only R2 and R3, so the grant one cycle ahead is not affected, and the
-   specification should say "R2 keeps its row while R3 holds".
+   only R2 and R3, so the grant one cycle ahead is not affected. The
+   specification now says that R2 keeps its row while R3 holds.
 9. The synchronizers of the tiles and the top may release one cycle apart
    with no effect on the protocol, because a tile holds nothing after reset
    and the banks have no load to send for until the top allocates.
@@ -344,7 +344,7 @@ What the models leave out
 -------------------------
 
 * Full size: the design has 16 tags, eight tiles in four columns, 32 lanes
-  and an R1 of three (two to four). The models have two or three tags, two
+  and an R1 of four (two to four are legal). The models have two or three tags, two
   tiles (in two columns, or in one), two lanes, and an R1 of one (messages)
   or two (pipeline).
 * Data values, alignment, size and sign. A lane's data is the identity of

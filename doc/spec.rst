@@ -114,9 +114,9 @@ Tile
 Queue
 ~~~~~
 
-The queue holds ``QUEUE_DEPTH`` rows in flops. We plan 3 entries and accept
-2 to 4 once synthesis gives the area, because this parameter moves the tile
-size most (455 flops an entry). ``bank_ready`` is a register, set when an
+The queue holds ``QUEUE_DEPTH`` rows in flops. The design is built with 4
+entries, and 2 to 4 are legal. This parameter moves the tile size most (455
+flops an entry). ``bank_ready`` is a register, set when an
 entry will be free at the next edge, and ANDed with the output of the tile's
 reset synchronizer ``u_rst``. It also falls after ``cfg_enable`` falls. A
 row taken into an empty queue is at the head in the following cycle. There
@@ -144,8 +144,9 @@ the interface document.
 Stalls and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-R3 loads when it is empty or ``vec_ready`` is 1. R2 loads whenever R3 does,
-and the queue's head advances whenever R2 takes it. The enables of R2 and
+R3 loads when it is empty or ``vec_ready`` is 1. R2 keeps its row while R3
+holds, and an empty R2 takes the queue's head even then. The head advances
+whenever R2 takes it. The enables of R2 and
 R3 drive clock gates (``clk_gate``, test enable on ``scan_en``).
 
 While ``u_rst`` asserts the tile's reset, the R2 and R3 gate enables are
@@ -415,30 +416,32 @@ Chains
 
    * - Partition
      - Chains
-     - Flops each (estimate)
+     - Flops each
      - Shift edge of ``scan_clk``
    * - Odd tiles
      - 4 each
-     - about 890
+     - 1,006 or 1,007
      - rising
    * - Even tiles
      - 4 each
-     - about 890
+     - 1,006 or 1,007
      - falling
    * - Top core flops
      - 7 (bits 32 to 38)
-     - about 1,020
+     - 1,029 or 1,030
      - falling
    * - Top APB flops
      - 1 (bit 39)
-     - about 40
+     - 72
      - falling
 
-A tile has about 3,560 flops (queue 1,365, R2 1,128, R3 1,061 and a few of
-control) and the top about 7,200, all estimates. The longest chain sets the
-shift length, about 1,020 ``scan_clk`` cycles or 10 us a pattern. About
-14,200 flops shift on the rising edge and 21,400 on the falling edge, so
-the shift current is split about 40 to 60 between the two edges.
+The lengths are those of the built design, as the hand-off chain file gives
+them (see the integration notes). A tile holds 4,025 scan flops and the top
+7,276, 39,476 in all. Before synthesis we had estimated about 890 flops a
+tile chain at three queue entries. The longest chain sets the shift length,
+1,030 ``scan_clk`` cycles or about 10 us a pattern. 16,100 flops shift on the
+rising edge and 23,376 on the falling edge, so the shift current is split
+about 40 to 60 between the two edges.
 
 * A chain never leaves its partition or its clock branch, so it keeps one
   shift edge and needs no lockup latch.
@@ -516,10 +519,11 @@ sqrt(4,815 x 1.6) = 87.8 um and a height of 54.9 um, which we round to
   the plain flop, so the swap adds about 260 um2 and brings the placed
   utilization to about 59% before the clock tree and hold buffers.
 
-The first synthesis figure replaces the 2,600 um2, and the outline is
-recomputed from it by the same steps. Synthesis gives 13,630 cells at
-``QUEUE_DEPTH`` 4, and the routed tile holds 3,036 um2 of cells (sign-off
-run ``lrn_tile-func``).
+Synthesis gives 13,630 cells at ``QUEUE_DEPTH`` 4 (2,301.5 um2), and the
+floorplan script sizes the core by the same steps from that area, with each
+flop counted at the size of its scan twin (2,594.9 um2). The built core is
+87.70 x 54.81 um (1.60 to 1, 54% at the floorplan), and the routed
+tile holds 3,036 um2 of cells (sign-off run ``lrn_tile-func``).
 
 Pin density
 ~~~~~~~~~~~
@@ -572,7 +576,8 @@ Timing budget across the tile boundary
 --------------------------------------
 
 The figures are external delays at the tile's pins, measured from the core
-clock at the tile's flops (mean arrival). The first placed run revises them.
+clock at the tile's flops (mean arrival). The placed runs kept them, and the
+tile's port constraints hold them as given here.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +616,10 @@ Skew across the hierarchy must stay within 100 ps, measured flat. Each tile
 is budgeted an insertion delay of 150 ps, and the top balances its own flops
 to the tile clock pins plus that delay. As a first split we hold each tile's
 own skew to 40 ps, its insertion to within 20 ps of 150 ps, and the top's
-tree to 40 ps.
+tree to 40 ps. The built tile's insertion came out at 127 ps at SS with SLVT
+clock buffers, 23 ps under that window (record
+``runs/tile-grid-and-tree.rst``). The top balances to the tiles as built, so
+only the flat skew binds, 34.8 ps (``make check-flat``).
 
 Power
 -----
@@ -622,9 +630,11 @@ Power
 * Bumps at 50 um pitch cover the die, VDD and VSS interleaved, so each rail
   has a bump every 100 um along a row. They are modelled as feed points on
   M9, each spread over its bump's footprint.
-* M8 and M9 carry straps as wide as a bump on every bump row and column.
-  The technology LEF limits M8 to 2.0 um in width, so an M8 strap is a group
-  of wires of at most that width.
+* M9 bands fill each bump column, and M8 bands fill half of each bump row.
+  We first planned bands as wide as a bump (16 um), but those dropped 2.03%
+  and 2.35% at floorplan against the top's 2.0% share (record
+  ``runs/top-ir-floorplan.rst``). The technology LEF limits M8 to 2.0 um in
+  width, so an M8 band is a group of wires of at most that width.
 
 IR split
 ~~~~~~~~
@@ -641,8 +651,8 @@ Both workloads are checked at both levels, as two sign-off variants each:
   run),
 * continuous shift of random patterns (the shift run).
 
-A top IR run at floorplan, with the tiles' estimated power, comes before
-the grid is frozen.
+A top IR run at floorplan, with the tiles' estimated power, came before
+the grid was frozen (``make top-ir``), and it set the bands above.
 
 Protocol models
 ---------------
