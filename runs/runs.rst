@@ -2,8 +2,9 @@ Runs
 ====
 
 One row a run that reached a stage worth recording, oldest first. Setup WNS
-and TNS are at SS, hold at FF, in ps. Overflow is global-route overflow in
-tracks over the router's reserve. Area is the standard-cell area of the level
+and TNS are at SS, hold at FF, in ps. Overflow is the global route's overflow
+in tracks, which the records judge against the router's reserve (the share of
+tracks that it holds back). Area is the standard-cell area of the level
 (the top's without the tiles) unless marked. A record (``.rst`` in this
 folder) gives the cause and the fix where a run decided something.
 
@@ -107,9 +108,9 @@ failing test.
      - 5 (0 short)
      - 0
      - 6,658
-     - ``top-signoff-1``: first whole run. Crossings, structure, design,
-       electrical (one port buffer) and shift setup (-177 at
-       ``scan_en``, -266 at ``scan_out``) failed
+     - ``top-signoff-1``, the first whole run. Crossings, structure, design
+       and electrical (one port buffer) failed, and so did shift setup (-177
+       at ``scan_en``, -266 at ``scan_out``)
    * - t3
      - tile
      - sign-off
@@ -162,8 +163,8 @@ failing test.
      - -
      - -
      - 7,030
-     - ``top-signoff-1``: shift fixed (+65 ps), func setup from
-       ``scan_in[39]`` into SI pins; hold buffers 14.13%
+     - ``top-signoff-1``. Shift fixed (+65 ps). Func setup failed from
+       ``scan_in[39]`` into SI pins. Hold buffers 14.13%
    * - p8
      - top
      - sign-off
@@ -173,7 +174,10 @@ failing test.
      - 5 (0 short)
      - 0
      - 7,030
-     - ``lrn_top-func``, SIGNOFF FAIL: 25 checks passed (slack 63 of 63, drc, routing, ir 1.20% VDD and 1.40% VSS, levels); the audit behind sdc, constrained, exceptions and clocks timed out after 60 minutes, and ``patience = 3`` is set for the next run
+     - ``lrn_top-func``, SIGNOFF FAIL. 25 checks passed (slack 63 of 63,
+       drc, routing, ir 1.20% VDD and 1.40% VSS, levels). The audit behind
+       sdc, constrained, exceptions and clocks timed out after 60 minutes,
+       and ``patience = 3`` is set for the next run
    * - p9
      - top
      - sign-off (power, ir)
@@ -205,11 +209,12 @@ failing test.
      - 3 (0 short)
      - 0
      - 6,398
-     - ``lrn_top-func``, SIGNOFF FAIL: 25 checks passed; the audit ran in
-       every mode (``top-signoff-2``) and found two constraint misses, sdc
-       in shift (port budgets against the mean arrival) and constrained in
-       func (``scan_in[39]`` into the APB chain unbounded). 96.5 mW, IR
-       1.20% / 1.37%
+     - ``lrn_top-func``, SIGNOFF FAIL. 25 checks passed. The audit ran in
+       every mode (``top-signoff-2``) and found two constraint misses. One is
+       sdc in shift (port budgets against the mean arrival), the other
+       constrained in func (``scan_in[39]`` into the APB chain unbounded).
+       Exceptions and clocks failed only because the pending list still
+       named them. 96.5 mW, IR 1.20% / 1.37%
    * - p12
      - top
      - sign-off
@@ -219,8 +224,9 @@ failing test.
      - 3 (0 short)
      - 0
      - 6,398
-     - ``lrn_top-shift``, SIGNOFF FAIL on the same four checks as p11. Tiles
-       at their shift power: 17.8 mW, IR 0.22% / 0.24%
+     - ``lrn_top-shift``, SIGNOFF FAIL on the same four checks as p11 (sdc,
+       constrained, exceptions and clocks). Tiles at their shift power:
+       17.8 mW, IR 0.22% / 0.24%
    * - p13
      - top
      - sign-off

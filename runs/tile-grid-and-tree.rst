@@ -1,7 +1,8 @@
 Tile: rails for IR drop, and clock-buffer threshold for insertion delay
 =======================================================================
 
-Stage reached: sign-off (trial configuration). Level: ``lrn_tile``.
+Stage reached: sign-off (trial configuration), runs t1 and t2. Level:
+``lrn_tile``.
 
 With rails on M1 only and M5/M6 straps at 5.4 um, sign-off read 0.456% of
 static drop against the tile's 0.4% share. Halving the M5 strap pitch met the

@@ -1,7 +1,7 @@
 Top: APB ports in capture mode
 ==============================
 
-Stage reached: finish. Level: ``lrn_top``.
+Stage reached: finish, run p5. Level: ``lrn_top``.
 
 Timed one mode a session after extraction, capture missed setup by 172.9 ps
 on 34 ends: ``apb_prdata[*]``, ``apb_pready`` and ``apb_pslverr``. The
@@ -13,4 +13,7 @@ to it. The capture constraints now time the APB bus against a virtual clock of
 the APB period, with the same 400 ps in and out that the specification's
 default port budget asks for.
 
-The next routed run gives the figure after the change (see the runs table).
+No row of the runs table records the capture figure after the change. In
+the next routed run, p6, the slack check failed in shift alone
+(``top-signoff-1``). ``top-signoff-3`` gives capture's worst setup slack in
+p13, +56.3 ps.

@@ -1,7 +1,7 @@
 Top: hold margin and hold-buffer area
 =====================================
 
-Stage reached: finish. Level: ``lrn_top``.
+Stage reached: finish, runs p4 and p5. Level: ``lrn_top``.
 
 With a 10 ps hold margin at the clock tree and again on global routes, repair
 added 6,045 buffers for 1,852 ends that sat between 0 and 10 ps, most of them

@@ -22,5 +22,5 @@ Filled columns, half rows   1.21%    1.65%
 Same, after placement       1.31%    1.45%
 ==========================  =======  =======
 
-These figures rest on estimated power; sign-off's ir check on the routed top
+These figures rest on estimated power. Sign-off's ir check on the routed top
 with each workload's power gives the final ones.

@@ -32,7 +32,7 @@ least 3 ``apb_clk`` cycles old when the transfer completes. ``doc/interface.rst`
 now states that bound, and the bench records a counter's count at every
 ``apb_clk`` edge of the transfer and takes the count three edges before
 completion as the upper limit of the read. The unchanged design passes with
-about 8 core cycles to spare; the mutant fails in ``conflicts``, ``apb`` and
+about 8 core cycles to spare. The mutant fails in ``conflicts``, ``apb`` and
 ``apb_reset`` ("counter 010 read 472 in traffic, expected 433 to 456").
 
 Mutant 91
@@ -47,14 +47,14 @@ sooner after a short core reset (``bank_ready`` rose at 3,647.5 ns against
 3,657.5 ns in the bench). Every recovery bound in ``doc/interface.rst`` is an
 upper limit, so the earlier recovery meets them.
 
-What the wait protects cannot be seen in simulation. In silicon the two
+What the wait protects cannot be seen in simulation. In hardware the two
 request synchronizers may resolve a cycle apart. In the bench both are the
 same two-flop chain on the same clock, so the send's rise and the request's
 fall, launched at one APB edge, reach the core at one edge, and the core is
 alive only an edge later, when the request is gone. No port can tell the
 mutant from the design, and a check that failed it would have to forbid the
 faster recovery, which no requirement asks for. A proof of the crossing with
-the synchronizers a cycle apart would cover it; none was run.
+the synchronizers a cycle apart would cover it. None was run.
 
 A gap in the bench
 ------------------

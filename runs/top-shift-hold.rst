@@ -1,7 +1,7 @@
 Top: shift hold on the odd tiles' scan and bank inputs
 ======================================================
 
-Stage reached: clock tree, then routing. Level: ``lrn_top``.
+Stage reached: clock tree (p3), then routing (p5). Level: ``lrn_top``.
 
 After the first top clock tree, hold repair stopped with 16 ends at -92.9 ps
 (TNS -1,024 ps), all on ``u_tile{1,3,5,7}/scan_in[*]``. The same pins carried

@@ -1,7 +1,7 @@
 Top: first whole sign-off run, and the shift timing it showed
 =============================================================
 
-Stage reached: sign-off (func workload). Level: ``lrn_top``.
+Stage reached: sign-off (func workload), runs p6 and p7. Level: ``lrn_top``.
 
 The first whole run of the top failed five checks::
 
@@ -22,13 +22,14 @@ because synthesis folds its bypass into the reset logic.
 The shift misses had one cause. Hold repair had put seven buffers (290 ps) on
 the shared ``scan_en`` trunk to meet the odd tiles' rising-edge hold, and the
 even tiles and the top, on the falling edge, have half a period for that
-path. The flow had not seen the setup side, because the mean-arrival helper
-returned 0 in the router for the falling edge, so the flow timed the scan
-budgets 390 ps lighter than sign-off. We split ``scan_en`` into an odd-tile
-branch and the rest, let the flow measure the falling-edge arrival itself, and
-time each ``scan_in``/``scan_out`` on the edge its chain shifts on. The port
-buffer of ``ld_dest[3]`` had been removed by setup repair at placement, and
-port nets whose only load is their buffer are now kept.
+path. The flow had not seen the setup side, because ``mean_clock_arrival``
+from the sign-off command's SDC procedures (``sdc.tcl``) returned 0 in the
+router for the falling edge, so the flow timed the scan budgets 390 ps
+lighter than sign-off. We split ``scan_en`` into an odd-tile branch and the
+rest, let the flow measure the falling-edge arrival itself, and time each
+``scan_in``/``scan_out`` on the edge its chain shifts on. The port buffer of
+``ld_dest[3]`` had been removed by setup repair at placement, and port nets
+whose only load is their buffer are now kept.
 
 ============================  ===========  ===========
 Item                          First run    After
@@ -40,9 +41,10 @@ Crossings                     4 of 10      13 of 13
 Structure, design             failed       passed
 ============================  ===========  ===========
 
-The first rebuild then failed func setup by 873 ps from ``scan_in[39]``: the
-shift hold padding on the top chains' inputs was timed as setup into SI pins
-that ``scan_en`` deselects in func and capture. Setup from ``scan_in`` is no
-longer checked in those two modes, with that reason written above it. The
-padding raised the top's hold buffers to 14.13% of its cell area, which stays
-open (see the README).
+The first rebuild (p7) then failed func setup by 873 ps from
+``scan_in[39]``. The shift hold padding on the top chains' inputs was timed
+as setup into SI pins that ``scan_en`` deselects in func and capture. Setup
+from ``scan_in`` is no longer checked in those two modes, with that reason
+written above it. The padding raised the top's hold buffers to 14.13% of its
+cell area, which stays open (see the README). It was closed later, at 6.17%
+in p10 (``top-hold-area``).

@@ -5,10 +5,10 @@ Stage reached: sign-off (func and shift workloads). Level: ``lrn_top``.
 
 Both workloads ran whole on the layout with hold repaired after extraction
 (``top-hold-area``), at six cores each and side by side, in 3 hours 50
-minutes each. Both ended SIGNOFF FAIL with the same four checks: two misses of the
-constraints, listed in ``signoff/pending``, and two checks that failed only
-because the pending list still named them. The other 25 checks passed in both,
-with these figures:
+minutes each. Both ended SIGNOFF FAIL on the same four checks. Two are misses
+of the constraints, listed in ``signoff/pending``. The remaining two failed
+only because the pending list still named them. The other 25 checks passed in
+both, with these figures:
 
 =========================  ================  ================
 Figure                     ``lrn_top-func``  ``lrn_top-shift``
@@ -30,9 +30,9 @@ The constraint audit
 The sdc, constrained, exceptions and clocks checks come from one audit session
 a mode, on one core, with two sessions at a time. Each session traces every
 one of the top's 4,922 ports, first with the exceptions held back and then
-with them, at about a second a port. In the first whole run (p8) these
-sessions ran past the 60-minute time-out; ``patience = 3`` now gives them 180
-minutes.
+with them, at about a second a port. In the first whole run of the rebuilt
+layout (p8) these sessions ran past the 60-minute time-out. ``patience = 3``
+now gives them 180 minutes.
 
 ==========  ========
 Mode        Minutes
@@ -45,9 +45,9 @@ capture     96
 These are ``lrn_top-func``'s; ``lrn_top-shift`` took within ten minutes of
 them. In shift the session wrote nothing for 80 minutes while it traced the
 3,648 bank inputs, which the shift false path leaves without a path. That
-silence was first taken for a stall: the audit-only run
-on the previous layout was stopped, and an own check of the shift constraints
-was written and then withdrawn once both shift sessions had finished. A plain
+silence was first taken for a stall: the audit-only run on the previous
+layout was stopped, and our own check of the shift constraints was written
+and then withdrawn once both shift sessions had finished. A plain
 timer session on the same layout answers the same query for one bank input in
 1.6 s, so the time is the port count.
 
@@ -83,6 +83,8 @@ Two misses remain, both in the constraints:
   +428.4 ps from the mean arrival, where the budget allows at most 0. The
   budgets need a reference that follows the extracted tree, as
   ``at_mean_arrival`` gives in func, for registers on the falling edge.
+  ``top-signoff-3`` later showed this cause to be wrong, since sign-off reads
+  the SPEF first.
 * In func, ``scan_in[39]`` is timed on ``core_clk`` like the other scan inputs,
   but it feeds the APB chain, whose first flop is the APB-side stage of
   ``u_access_ack_sync``. The setup false path from ``scan_in[*]`` then

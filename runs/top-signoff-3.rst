@@ -78,7 +78,7 @@ The slow mean as the output minimum asks for some 155 ps more delay on each
 ``scan_out`` path at FF, and that padding comes out of the 400 ps that func
 leaves inside on the same paths. We reverted it. The flow keeps counting
 shift hold from the ideal edge on the inputs, which pads them more than
-sign-off needs, and its output minimum of 0 is weaker than sign-off's; the
+sign-off needs. Its output minimum of 0 is weaker than sign-off's, and the
 outputs meet sign-off's minimum without repair on this layout (+21.3 ps at
 FF). The flow still times ``scan_in[39]`` on ``core_clk`` in func, where
 setup from the scan inputs is not checked and the shift padding covers hold.
@@ -86,20 +86,21 @@ setup from the scan inputs is not checked and the shift padding covers hold.
 The port file under the router's timer
 --------------------------------------
 
-The router's timer carries its own copy of the sign-off helper, which
-measures rising-edge registers alone, so in the flow's views and in our flat
-timing ``mean_clock_arrival scan_clk`` gave 0 and the shift budgets lacked
-the clock tree. The port file now measures the falling edge itself there
-(394.0 ps at slow in the views' sessions, which set no driving cell). A
-first version did so wherever the helper gave 0, and CI's early sign-off on
-the synthesized netlist, which has ideal clocks, then read 8.4 ns:
+The router's timer carries its own copy of the sign-off command's SDC
+procedures (``sdc.tcl``), whose mean-arrival procedure measures rising-edge
+registers alone, so in the flow's views and in our flat timing
+``mean_clock_arrival scan_clk`` gave 0 and the shift budgets lacked the clock
+tree. The port file now measures the falling edge itself there (394.0 ps at
+slow in the views' sessions, which set no driving cell). A first version did
+so wherever that procedure gave 0, and CI's early sign-off on the synthesized
+netlist, which has ideal clocks, then read 8.4 ns:
 
 ::
 
    FAIL  sdc   input_delay/shift: apb_paddr[10], ... : [8.379, 8.781] ns as written at SS
 
 The measurement now runs only where OpenSTA's ``set_input_delay_cmd`` is
-missing, which is how the helper itself tells the router's timer apart, and
+missing, which is how ``sdc.tcl`` itself tells the router's timer apart, and
 the early run passes again. The layout and its views are the same byte for
 byte.
 
@@ -139,12 +140,13 @@ tree. The run ``top-function-cd0f31a`` repeated them on the bench as
 committed: all pass, 30 of 30 and 19 of 20 mutants caught
 (``top-mutants``).
 
-Not run
--------
+Own checks, and what was not run
+--------------------------------
 
-* The own checks ran on the same layout, rebuilt by ``make top`` at commit
-  49751d9 with the port file that measures the falling edge itself: flat timing (setup +47.5 ps func
-  SS, +58.0 ps shift SS; hold +5.2 ps func FF, +5.5 ps shift FF; skew 34.8
-  ps), four-state reset, SLVT share and hold-buffer area all pass. The
-  chain simulation passed 40 of 40 on the hand-off chain files.
+* Our own checks ran on the same layout, rebuilt by ``make top`` at commit
+  49751d9 with the port file that measures the falling edge itself. Flat
+  timing (setup +47.5 ps func SS, +58.0 ps shift SS; hold +5.2 ps func FF,
+  +5.5 ps shift FF; skew 34.8 ps), four-state reset, SLVT share and
+  hold-buffer area all pass. The chain simulation passed 40 of 40 on the
+  hand-off chain files.
 * ``make signoff`` was not run from a clean checkout in this session.

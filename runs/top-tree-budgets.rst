@@ -13,8 +13,8 @@ the question was whether a better balanced tree would remove the padding.
 Arrivals
 --------
 
-Midway between early and late, flat across the hierarchy (own flat timing
-script on the final netlists, func, SS):
+Midway between early and late, flat across the hierarchy (our own flat
+timing script on the final netlists, func, SS):
 
 ==========  =========  =========  =========
 Registers   Min (ps)   Mean (ps)  Max (ps)
@@ -24,9 +24,11 @@ Tiles       309.7      313.8 to   340.7
 Top         314.4      322.2      344.5
 ==========  =========  =========  =========
 
-The whole spread is 34.8 ps over 39,422 registers. The scoreboard's gated
-entry registers make the top's upper end, one clock gate and one buffer
-level behind the rest.
+The whole spread is 34.8 ps over 39,422 registers. These are the registers
+that ``core_clk`` clocks in func, tiles and top together, as the flat timing
+script counts them, not the 39,476 scan flops of the chains. The
+scoreboard's gated entry registers make the top's upper end, one clock gate
+and one buffer level behind the rest.
 
 Where the hold misses come from
 -------------------------------
@@ -79,13 +81,13 @@ Decision
 --------
 
 A tree that clocked the gated scoreboard branch at the mean would spare at
-most the 105 ends of the first group at FF, 3.5% of the 3,009, and the tiles
-are already within the 34.8 ps spread. The rest is the derate on the clock
-paths between the reference register and the capturing one, which no tree
-removes. We keep the present tree, since rebuilding it means a new layout
-from the tree stage and another whole sign-off run of the top for a saving
-of about a hundred delay cells. The hold buffers take 5.19% of the design's
-cell area (limit 8%).
+most 105 ends at FF, the first group's 103 and the two register paths, 3.5%
+of the 3,009. The tiles are already within the 34.8 ps spread. The rest is
+the derate on the clock paths between the reference register and the
+capturing one, which no tree removes. We keep the present tree, since
+rebuilding it means a new layout from the tree stage and another whole
+sign-off run of the top for a saving of about a hundred delay cells. The hold
+buffers take 5.19% of the design's cell area (limit 8%).
 
 Not done: the tree was not rebuilt, so the before-and-after figures above
 are the counts of the timer's what-if runs, not of a second layout. The
