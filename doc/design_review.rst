@@ -155,7 +155,8 @@ with the own scripts that ``make signoff`` runs beside them.
        first synthesis, without padding or cutting function.
      - First synthesis cell count.
      - Closed, with sizes off the plan. Synthesis gives 13,630 cells a tile
-       and 27,515 at the top (``make tile-synth top-synth``).
+       and 27,479 at the top besides its eight tile instances
+       (``make tile-synth top-synth``).
    * - 12
      - In func ``scan_clk`` rests low, so a bare inverted scan branch rests
        high and its gate's latch never opens. A latch that powers up at 1

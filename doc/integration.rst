@@ -140,20 +140,21 @@ its control and test pins, stays on the west.
    * - Instance
      - Row
      - Orientation
-     - Origin (um, first figure)
+     - Origin (um)
    * - ``u_tile0`` to ``u_tile3``
      - south
      - R0
-     - x = 24, 122, 220, 318, y = 5
+     - x = 19.872, 119.664, 219.456, 319.248, y = 4.320
    * - ``u_tile4`` to ``u_tile7``
      - north
      - MX
-     - x = 24, 122, 220, 318, y = 115
+     - x = 19.872, 119.664, 219.456, 319.248, y = 116.910
 
-Tiles ``c`` and ``c+4`` form column ``c``. The clock selector of tile ``i``
+The die is 439.452 x 178.200 um and the spine 55.620 um tall. Tiles ``c``
+and ``c+4`` form column ``c``. The clock selector of tile ``i``
 (``u_tile_clk<i>``) sits in the spine beside the tile's clock pin. The
-floorplan script places the tiles by query, and its figures prevail over
-these.
+floorplan script places the tiles on the track grid and prints these
+figures in the top's floorplan log.
 
 Clocks
 ------

@@ -46,7 +46,7 @@ Targets
    * - Hold buffers
      - Under 8% of cell area
    * - Size
-     - 13,630 cells a tile and 27,515 at the top after synthesis, at
+     - 13,630 cells a tile and 27,479 at the top after synthesis, at
        ``QUEUE_DEPTH`` 4; 198,266 placed in all (8 tiles of 18,247 and a
        top of 52,290 with its clock tree and hold buffers). The plan's
        first figures (24,000 a tile, 16,000 to 20,000 at the top, about
@@ -501,7 +501,7 @@ pins face the spine and its bank pins face the die edge. Plain channels of
    * - Channels
      - 10 um
    * - Die
-     - 440 x 175 um
+     - 440 x 175 um planned, 439.452 x 178.200 um built
 
 Tile outline
 ~~~~~~~~~~~~
@@ -571,6 +571,11 @@ Die and channels
 * The requirement allows channels of at most 10 um, and we use 10 um. A
   channel carries the 16 control and test nets of the tile to its east from
   the spine, with their buffers, and sets the tile pitch to 98 um.
+
+The built die is 439.452 x 178.200 um (78,310.3 um2, against the outline's
+78,400 um2). The floorplan script snaps the tiles, rows and spine to the
+site and track grids, so the tile pitch is 99.792 um and the spine
+55.620 um tall (top floorplan log).
 
 Timing budget across the tile boundary
 --------------------------------------
