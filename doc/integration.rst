@@ -192,7 +192,7 @@ arrival, which the Liberty view of ``lrn_top`` carries as the clock's
 insertion delay. In func and capture the SDC takes a reference register
 near the mean of ``core_clk`` or ``apb_clk``. In shift every register of the
 top takes the falling edge of ``scan_clk`` inverted, so the SDC measures that
-edge's mean arrival in each corner (428.4 ps at SS in ``lrn_top-shift``) and
+edge's mean arrival in each corner (428.4 ps at SS in ``lrn_top-shift``, p16) and
 adds it to the inputs and takes it off the outputs.
 
 .. list-table::

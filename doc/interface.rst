@@ -808,13 +808,16 @@ External input and output delays at the ports of ``lrn_top``:
      - ``apb_clk``
      - 4.5 ns
      - func
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``scan_clk``, on the chain's shift edge
      - 4 ns
      - shift
 
-So the tester drives a chain's ``scan_in`` at most 4 ns after the chain's
-shift edge, and strobes its ``scan_out`` in the last 4 ns before the next one.
+Like every budget, the scan budgets count from the mean arrival of the
+clock at the block's registers (the integration notes give the figures).
+So the tester drives a chain's ``scan_in`` at most 4 ns after that arrival
+of the chain's shift edge, and strobes its ``scan_out`` in the last 4 ns
+before the next one.
 Every port is modelled with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 
 Tile boundary

@@ -164,7 +164,8 @@ Switches select the variants:
 Runs
 ----
 
-``make model`` takes about six minutes on a busy machine. Runs that
+``make model`` takes about six minutes on a busy machine. The table gives
+the run of ``make model`` at commit 5100fd4, the models' last change. Runs that
 pass use four threads, and counterexample runs use one, so that they stop
 at the same trace every time.
 
@@ -336,7 +337,7 @@ traces are in ``build/protocol/NAME.log`` after ``make model``.
        TAG_FREE, or, if the tag is in use again, gives a lane write with an
        empty ``lane_mask`` and no ERR bit.
 
-The ``errors`` run also covers finding 5: a bank that does not own a lane
+The ``errors`` run also has a case for finding 5, in which a bank that does not own a lane
 writes it first, the load retires with that data, and the owner's late row
 sets TAG_FREE.
 

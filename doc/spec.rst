@@ -726,8 +726,8 @@ document alone, against a reference model.
    * - shift
      - Continuous shift of random patterns, the activity for shift power.
 
-Unit benches cover the clock selector and the register block. Our own
-scripts cover the chain simulation over whole patterns on the final
+Unit benches run the clock selector, the register block and the tile. Our
+own scripts run the chain simulation over whole patterns on the final
 netlists, the four-state reset check, flat timing and skew across the
 hierarchy, and the floorplan and scan targets. The results are recorded in
 ``runs/``.

@@ -81,7 +81,8 @@ shift hold from the ideal edge on the inputs, which pads them more than
 sign-off needs. Its output minimum of 0 is weaker than sign-off's, and the
 outputs meet sign-off's minimum without repair on this layout (+21.3 ps at
 FF). The flow still times ``scan_in[39]`` on ``core_clk`` in func, where
-setup from the scan inputs is not checked and the shift padding covers hold.
+setup from the scan inputs is not checked, and sign-off's hold check met
+that path with the shift padding (p13, p14).
 
 The port file under the router's timer
 --------------------------------------
