@@ -616,8 +616,9 @@ drops of each rail, which is pessimistic because they lie at different places.
 Both workloads are within the limit at both levels. The func workload sets
 the margin, with 0.96% left on VSS. The tile in func uses 0.408% of its 0.5%
 share on VDD, near the top edge of its core, where the cells lie above the
-last VDD stripe on M6 (y = 50.4 to 50.7 um). The top's worst VDD node in both workloads is a tile's node in
-the north row, and its worst VSS drop lies in the spine near column 3.
+last VDD stripe on M6 (y = 50.4 to 50.7 um). The top's worst VDD node in
+both workloads is a tile's node in the north row, and its worst VSS drop
+lies in the spine near column 3.
 
 Notes on the maps:
 

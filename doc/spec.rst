@@ -48,7 +48,8 @@ Targets
    * - Size
      - 13,630 cells a tile and 27,479 at the top after synthesis, at
        ``QUEUE_DEPTH`` 4; 198,266 placed in all (8 tiles of 18,247 and a
-       top of 52,290 with its clock tree and hold buffers). The plan's
+       top of 52,290 with its clock tree and hold buffers, ``make
+       check-hold`` in the release run). The plan's
        first figures (24,000 a tile, 16,000 to 20,000 at the top, about
        208,000 placed) were estimates made before synthesis.
 
@@ -621,9 +622,9 @@ Skew across the hierarchy must stay within 100 ps, measured flat. Each tile
 is budgeted an insertion delay of 150 ps, and the top balances its own flops
 to the tile clock pins plus that delay. As a first split we hold each tile's
 own skew to 40 ps, its insertion to within 20 ps of 150 ps, and the top's
-tree to 40 ps. The built tile's insertion came out at 127 ps at SS with SLVT
-clock buffers, 23 ps under that window (record
-``runs/tile-grid-and-tree.rst``). The top balances to the tiles as built, so
+tree to 40 ps. The built tile's insertion is 126 ps at SS with SLVT clock
+buffers (sign-off's clock latency in t7), 24 ps under that window, and its
+own skew 8.9 ps (record ``runs/tile-grid-and-tree.rst``). The top balances to the tiles as built, so
 only the flat skew binds, 34.8 ps (``make check-flat``).
 
 Power

@@ -12,6 +12,14 @@ RTL freeze is at commit 695cf58. Every run below from t3 and p7 on is of that
 RTL, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
+Three records have no row, because their runs reached no layout stage of
+their own. ``top-ir-floorplan`` is the grid analysis at floorplan
+(``make top-ir``), ``top-mutants`` the function checks of
+``top-function-cd0f31a`` (sign-off with ``--only`` on the bench, coverage,
+mutants and gate-level simulation), and ``top-tree-budgets`` a what-if
+timing study on the layout of p13. The release run of ``make signoff`` is
+recorded in ``release-1.0``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 10 9 7 8 9 6 12 25
@@ -249,3 +257,26 @@ failing test.
      - 0
      - 6,398
      - ``lrn_top-shift`` SIGNOFF PASS, as p13. 17.8 mW, IR 0.24%
+   * - t7
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS under the release bars
+       (``release-1.0``), built from a clean checkout at abc4a43. Same
+       figures as t5. 42 minutes, beside the top's layout
+   * - t8
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t7.
+       IR 0.074%, 1.66 mW
