@@ -114,6 +114,7 @@ module lrn_tb;
 
   // presampled just ahead of each core edge
   bit           pre_rst_n;
+  bit           rst_n_fell;        // rst_n fell since the last presample
   bit           pre_bank_fire [TILES];
   row_t         pre_row [TILES];
   bit           pre_ld_fire;
@@ -192,7 +193,9 @@ module lrn_tb;
   endfunction
 
   function automatic void presample();
-    pre_rst_n = rst_n;
+    // A pulse that ends before this point still resets the core at the next edge.
+    pre_rst_n  = rst_n && !rst_n_fell;
+    rst_n_fell = 1'b0;
     for (int bank = 0; bank < TILES; bank++) begin
       pre_bank_fire[bank] = bank_valid[bank] && bank_ready[bank];
       pre_row[bank].data  = bank_data[bank];
@@ -679,6 +682,7 @@ module lrn_tb;
     @(posedge core_clk);
     #(reset_phase * core_period);
     rst_n          = 1'b0;
+    rst_n_fell     = 1'b1;
     core_up        = 1'b0;
     core_fall_time = $realtime;
     en_off_until   = 0.0;
@@ -689,9 +693,7 @@ module lrn_tb;
       flush_traffic();
   endtask
 
-  task automatic core_reset_release();
-    @(posedge core_clk);
-    #(reset_phase * core_period);
+  function automatic void core_reset_rise();
     rst_n          = 1'b1;
     core_rise_time = $realtime;
     release_cycle  = cycle;
@@ -701,12 +703,28 @@ module lrn_tb;
       enable_seen_time = -1.0;
       enable_mark      = $realtime;
     end
+  endfunction
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(reset_phase * core_period);
+    core_reset_rise();
   endtask
 
   task automatic core_reset_pulse(int hold_cycles);
     core_reset_assert(1'b1);
     repeat (hold_cycles - 1) @(posedge core_clk);
     core_reset_release();
+  endtask
+
+  // rst_n rises again before the next edge, so the synchronizers hold the
+  // core in reset for their two edges alone
+  task automatic core_reset_glitch();
+    real width;
+    core_reset_assert(1'b1);
+    width = 0.02 + 0.01 * real'(traffic.random_below(int'(100.0 * (0.95 - reset_phase))));
+    #(width * core_period);
+    core_reset_rise();
   endtask
 
   task automatic apb_reset_pulse(int hold_cycles, bit hold_access);
@@ -1537,6 +1555,35 @@ module lrn_tb;
     wait_quiet();
     check_all_registers();
 
+    // shortest resets during a stall, each round reusing the tags that the last one lost
+    // Tile 0 holds the younger load's rows in R3, R2 and a full queue. Even
+    // rounds release rst_n before the next edge, odd ones hold it across one.
+    for (int round = 0; round < 4; round++) begin
+      issue_load('1, 8'(40 + 2 * round), older);
+      issue_load('1, 8'(41 + 2 * round), younger);
+      if (round > 0 && (older != 4'd0 || younger != 4'd1))
+        fail($sformatf("round %0d: loads got tags %0d and %0d after a short reset, expected 0 and 1", round, older, younger));
+      for (int part = 0; part < 16; part++)
+        traffic.send_row(1, traffic.word_row(older, traffic.lane_range(2 * part, 2 * part + 1)), 0);
+      for (int part = 0; part < 8; part++)
+        traffic.send_row(0, traffic.word_row(younger, traffic.lane_range(4 * part, 4 * part + 3)), 0);
+      previous = backpressure_cycles;
+      core_wait(12);
+      if (backpressure_cycles == previous)
+        fail($sformatf("round %0d: bank0 was not held back ahead of the short reset", round));
+      if (round % 2 == 0)
+        core_reset_glitch();
+      else
+        core_reset_pulse(1);
+      wait_enabled();
+    end
+    for (int index = 0; index < 2; index++) begin
+      issue_load(32'h0000_00F0, 8'(70 + index), tag);
+      traffic.send_row(4 + index, traffic.word_row(tag, 32'h0000_00F0), 10);
+    end
+    wait_quiet();
+    check_all_registers();
+
     // ERR and irq cleared by a core reset alone
     apb_write(ADDR_CTRL, 32'h0000_0201);
     make_error(ERR_TAG_FREE);
@@ -1846,6 +1893,7 @@ module lrn_tb;
     core_clk_run   = 1'b1;
     shift_watch    = 1'b0;
     pre_rst_n      = 1'b0;
+    rst_n_fell     = 1'b0;
     pre_ld_fire    = 1'b0;
     forced_dest     = '0;
     forced_dest_use = 1'b0;
