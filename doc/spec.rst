@@ -719,7 +719,9 @@ document alone, against a reference model.
    * - core_reset
      - Core reset alone in mid-traffic and during a stall, after an even and
        an odd number of CTRL writes, with an access in the first cycle after
-       it.
+       it. The shortest resets, a pulse of ``rst_n`` between two edges and
+       one across a single edge, come while a tile holds rows in R3, R2 and a
+       full queue.
    * - apb_reset
      - APB reset alone in mid-traffic, in the same way.
    * - latency
