@@ -281,3 +281,26 @@ recorded in ``release-1.0``.
      - 3,036
      - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t7.
        IR 0.074%, 1.66 mW
+   * - p15
+     - top
+     - sign-off (release)
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-func`` SIGNOFF PASS under the release bars
+       (``release-1.0``), built from a clean checkout at abc4a43. Same
+       figures as p13. 4 h 12 min at five cores. 96.5 mW, IR 1.37%
+   * - p16
+     - top
+     - sign-off (release)
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p15.
+       17.8 mW, IR 0.24%

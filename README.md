@@ -9,82 +9,93 @@ tiles on the rising edge of `scan_clk`, even tiles and the top on the falling ed
 
 ![lrn_top layout](doc/images/lrn_top_layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit abc4a43. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
+environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars, which fail
+any open item, in both workloads at both levels, and our own scripts beside it. Every run ended SIGNOFF PASS and
+each of our own scripts passed, in 4 hours 57 minutes in all (`runs/release-1.0.rst`). The runs are `lrn_tile-func` and
+`lrn_tile-shift` (t7, t8) and `lrn_top-func` and `lrn_top-shift` (p15, p16). The commits after abc4a43 change
+records, documents, the hand-off collection's rules and one bench case (75ca40d), so the design, constraints and
+flow are those of the release, and `make handoff` collected the views from the release run. The tag `release-1.0`
+marks abc4a43.
+
 ## Targets and results
 
-Both levels sign off in both workloads. The top's figures come from the whole runs `lrn_top-func` and
-`lrn_top-shift` (p13, p14) at commit 435eaaa, on the layout that `make top` builds (byte for byte the same at
-9b31650 and at the commit of this README); the tile's from `lrn_tile-func` and `lrn_tile-shift` (t5, t6), started at
-9b31650 with the bench of cd0f31a. The function figures come from `top-function-cd0f31a`, and the own checks and the
-chain simulation ran on the final layouts at this README's commit. Each run is recorded in `runs/`.
+Each figure comes from the release run named in its row. A figure named by a make target comes from that
+target in the same run (`make signoff` runs our own scripts beside the sign-off command).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS | `lrn_tile-func`, `lrn_tile-shift` (t5, t6) |
-| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS | `lrn_top-func`, `lrn_top-shift` (p13, p14) |
-| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | `lrn_tile-func` |
-| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | `lrn_tile-func` |
-| Setup and hold, top, func, shift and capture at SS and FF | slack >= 0 | setup +42.6 ps (shift SS; func and capture +56.3 ps), hold +5.0 ps (63 of 63 items) | `lrn_top-func` |
+| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t7, t8) |
+| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p15, p16) |
+| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | `lrn_tile-func` (t7) |
+| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | `lrn_tile-func` (t7) |
+| Setup and hold, top, func, shift and capture at SS and FF | slack >= 0 | setup +42.6 ps (shift SS; func and capture +56.3 ps), hold +5.0 ps (63 of 63 items) | `lrn_top-func` (p15) |
 | Flat setup / hold across both levels | slack >= 0 | func and capture +47.5 ps (SS) / +5.2 ps (FF); shift +58.0 / +5.5 ps | `make check-flat` |
 | Clock skew across the hierarchy, flat | <= 100 ps | 34.8 ps (SS) | `make check-flat` |
-| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | bench, `lrn_top-func` |
-| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | bench, `lrn_top-func` |
-| Static IR drop, tile share, func workload | <= 0.4% | 0.327% | `lrn_tile-func` |
-| Static IR drop, tile share, shift workload | <= 0.4% | 0.074% | `lrn_tile-shift` |
-| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | `lrn_top-func` |
-| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS), tiles at their shift power | `lrn_top-shift` |
-| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | `make ir-maps` on the four runs |
-| Power | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | `lrn_top-func`, `lrn_top-shift` |
+| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | bench in `lrn_top-func` (p15) |
+| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | bench in `lrn_top-func` (p15) |
+| Static IR drop, tile share, func workload | <= 0.4% | 0.327% | `lrn_tile-func` (t7) |
+| Static IR drop, tile share, shift workload | <= 0.4% | 0.074% | `lrn_tile-shift` (t8) |
+| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | `lrn_top-func` (p15) |
+| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS), tiles at their shift power | `lrn_top-shift` (p16) |
+| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | `make ir-maps` on t7, t8, p15, p16 |
+| Power | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | p15, p16 (t7, t8) |
 | SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 14.1%) | `make check-vt` |
-| Hold buffers, share of cell area | < 8% | 5.19% of the design; tile 4.93%, top 6.17% | `make check-hold` |
+| Hold buffers, share of cell area | < 8% | 5.19% of the design (tile 4.93%, top 6.17%) | `make check-hold` |
 | Chain simulation with the stagger, whole patterns, hand-off chain files | pass | tile 4 of 4 chains in both phases, top 40 of 40 | `make chain-sim-tile chain-sim-top` |
 | Four-state reset, control outputs known | pass | RTL and netlist pass | `make check-reset-x` |
-| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | `lrn_tile-func`, `make floorplan-check` |
-| Top outline | die <= 78,400 um2 | 78,310.3 um2 | `lrn_top-func` |
-| Size | - | 13,630 cells a tile and 27,515 at the top after synthesis, 198,266 placed in all | `make top-synth`, `make check-hold` |
-| Mutants (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | `top-function-cd0f31a` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | `top-function-cd0f31a` |
+| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | `lrn_tile-func` (t7), top floorplan log |
+| Top outline | die <= 78,400 um2 | 439.452 x 178.200 um, 78,310.3 um2 | `lrn_top-func` (p15) |
+| Size after synthesis | - | 13,630 cells a tile, 27,479 at the top besides its tile instances | `lrn_tile-func`, `lrn_top-func` |
+| Size as placed | - | 198,266 cells (8 tiles of 18,247 and a top of 52,290) | `make check-hold` |
+| Mutants (all / control), top | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | `lrn_top-func` (p15) |
+| Mutants (all / control), tile | 85% / 70% | 100% / 85% (30 of 30, 17 of 20) | `lrn_tile-func` (t7) |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | `lrn_top-func` (p15) |
 
 ## Status
 
-RTL is frozen at commit 695cf58; later changes were to the bench, constraints, flow and documents.
+RTL is frozen at commit 695cf58. Later changes were to the bench, constraints, flow and documents.
 
 Closed:
-- Both levels are built at full size from the RTL to GDS, LEF, timing views and SDC per mode and corner, netlist and
-  SPEF by `make tile top`. `make top` at commit 9b31650 rebuilt the top's layout byte for byte (DEF, netlist, SPEF,
-  GDS) in a clean checkout in 10 minutes, the tile built.
-- `lrn_tile` signs off (SIGNOFF PASS) in both workloads against the current limits, outline goal included
-  (`lrn_tile-func`, `lrn_tile-shift`, runs t5 and t6).
-- `lrn_top` signs off (SIGNOFF PASS) in both workloads, `lrn_top-func` and `lrn_top-shift` (p13, p14), with func,
-  shift and capture timed at SS, TT and FF, hold and static IR drop included, the constraint audit in every mode.
-  Each run took 4 hours 7 minutes at five cores, side by side.
+- Release 1.0 (abc4a43) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
+  workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
+  constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
+  simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
+  share and the hold-buffer area).
+- Both levels are built from the RTL to GDS, LEF, timing views and SDC per mode and corner, netlist and SPEF by
+  `make tile top`, and the release run rebuilt the layouts of the earlier sign-off runs (p13, p14, t5, t6) with the
+  same figures.
 - The shift port budgets count from the extracted mean arrival of `scan_clk`'s falling edge, read after the drivers
   and derates, and `scan_in[39]` is timed on `apb_clk` in func (`runs/top-signoff-3.rst`).
-- The own checks pass on the final netlists: flat timing and skew, the chain simulation with the stagger over whole
-  patterns on the hand-off chain files, the four-state reset check, the SLVT share and the hold-buffer area.
-- The bench passes at both levels, with coverage at 100%, 30 of 30 and 19 of 20 mutants caught
-  (`runs/top-mutants.rst`). The protocol models pass, and each counterexample is a bench case.
-- Hand-off: the 40-chain definition file (`make handoff-chains`), the IR maps of both levels in both workloads at
-  1.25 times the power (`make ir-maps`, pictures in `doc/images`), the views per mode and corner, and `make handoff`,
-  which collects them with a manifest. `doc/integration.rst` gives the test protocol, the port budgets and the IR
-  figures.
+- The bench passes at both levels, with line and branch coverage at 100%. It catches 30 of 30 mutants at both
+  levels, and 19 of 20 control mutants at the top and 17 of 20 in the tile (`runs/top-mutants.rst`,
+  `runs/tile-mutants.rst`). The protocol models pass, and each counterexample is a bench case.
+- Hand-off: `make handoff` collects the views of both levels, the 40-chain definition file (`make handoff-chains`)
+  and the IR maps of both levels in both workloads at 1.25 times the power (`make ir-maps`, pictures in
+  `doc/images`), with a manifest that checks them against the release runs. `doc/integration.rst` gives the test
+  protocol, the port budgets and the IR figures.
 - The clock tree was judged against the port budgets (`runs/top-tree-budgets.rst`). The hold padding at the port
   inputs comes from the 5% clock derates between the budgets' reference register and the capturing registers,
   which the timer does not credit back for a reference pin (3,009 misses at FF as built, 145 with the clock paths
-  underated, 0 with ideal clocks). A balanced scoreboard branch would spare at most 105 ends, so the tree stays.
+  without derates, 0 with ideal clocks). A balanced scoreboard branch would spare at most 105 ends, so the tree
+  stays.
 
 Open:
-- One control mutant survives (91 in `rtl/top_regs.sv`): it lets the core recover one `apb_clk` cycle sooner after a
-  core reset, which no port can tell from the design and every stated bound allows (`runs/top-mutants.rst`).
-- The flow's own shift budgets still count hold from the ideal edge on the scan inputs, and its output minimum is
+- One control mutant of the top's draw survives (91 in `rtl/top_regs.sv`). It lets the core recover one `apb_clk`
+  cycle sooner after a core reset, which no port can tell from the design and every stated bound allows
+  (`runs/top-mutants.rst`).
+- Three control mutants of the tile's draw survive (94, 103 and 108, 17 of 20 caught against the bar of 70%). Each
+  removes the synchronous reset of one control register (R2's valid, R3's valid, the queue's ready). The shortest
+  core reset still covers two edges, and the register is flushed at the second, so no port of the top can see
+  them, though the tile's unit bench fails on each at the tile's own pins. A bench case with resets shorter than a
+  cycle and across one edge, added after the release (75ca40d), passes on the design and on all three
+  (`runs/tile-mutants.rst`).
+- The flow's own shift budgets still count hold from the ideal edge on the scan inputs, its output minimum is
   weaker than sign-off's, and in func it still times `scan_in[39]` on `core_clk`. Carrying sign-off's form into the
   flow made the scan outputs miss both shift hold and func setup on a rebuild, and was reverted
-  (`runs/top-signoff-3.rst`). Sign-off's stricter output minimum is met without repair (+21.3 ps at FF).
-- `make signoff` has not yet been run from a clean checkout, so its wall time is estimated from the parts: the
-  tile's layout about 8 minutes and the top's 10, the tile's runs about an hour beside the top's layout, and each top
-  run about 4 hours after the tile's run of its workload, about 5 hours 10 minutes in all,
-  most of it the constraint audit, which traces each of the top's 4,922 ports in every mode on one core. The top's
-  runs set the time. That run has not been made.
-- Release 1.0 is not made: it waits for that clean run and `signoff run --release` at each level.
+  (`runs/top-signoff-3.rst`). Sign-off's stricter output minimum is met without repair (p16).
 
 ## Using the repository
 
@@ -94,19 +105,21 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
-top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took 22
-minutes on this machine, with an empty environment, at commit 12990e7.
+top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took
+29 minutes on this machine, with an empty environment, at commit 2a26f57, with the release run beside it. CI builds no tile views, so its early
+synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
+again with the views and, the netlist being the same, keeps the layout stages.
 
 | Target | What it does |
 |---|---|
 | `make tile`, `make top` | each level from RTL to GDS, LEF, Liberty per corner, netlist and SPEF (stage targets `tile-floorplan` ... `top-finish`) |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command in both workloads, and the own checks, ordered by their dependencies |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command in both workloads with `--record`, and our own checks, ordered by their dependencies; `RELEASE=1` applies the release bars in place of `--record` |
 | `make handoff` | the views of both levels, chain files and IR maps under `build/handoff`, with a manifest |
 | `make handoff-chains` | the chain files as delivered, 40 chains at the top, checked against the final netlists |
 | `make ir-maps`, `make ir-map-pictures` | static IR maps of both levels and workloads at 1.25 times the power, and their pictures in `doc/images` |
 | `make own-checks` | flat timing and skew, four-state reset, SLVT share, hold-buffer area |
 | `make check-cases` | each own check on its bad input under `tests/cases`, where it must fail; `handoff-chains-cases`, `ir-maps-cases` and `handoff-cases` do the same for the hand-off |
-| `make chain-sim-tile chain-sim-top` | chain simulation over whole patterns on the final netlists |
+| `make chain-sim-tile chain-sim-top` | chain simulation over whole patterns on the final netlists; `make chain-sim-cases` runs it on 9 bad inputs, each of which must fail |
 | `make unit` | clock selector, register block and tile unit benches, each with its deliberate-bug variant |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make doc-images` | the two pictures in `doc/images` from the top's final layout (needs ImageMagick) |
@@ -125,6 +138,6 @@ step each one runs.
 | `doc/spec.rst` | the specification: pipeline, clocking, test modes, floorplan, power, derived sizes and budgets |
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/integration.rst` | views, pin sides, clock, reset, scan and power hookup |
-| `doc/design_review.rst` | the review cases with their fixes and the runs that cover them |
+| `doc/design_review.rst` | the review cases with their fixes and the runs that close them |
 | `doc/protocol.rst` | the protocol models and their findings |
 | `runs/` | the table of runs and a record of each run that decided something |
