@@ -127,4 +127,5 @@ What stays open or unchecked
 * The flow's own shift budgets differ from sign-off's
   (``top-signoff-3.rst``). Sign-off judged the layout against its own.
 * CI was not part of this run. It passed at 6a30cea in 26 minutes and at
-  2a26f57 in 29 minutes on the same machine, with the release run beside it.
+  2a26f57 in 29 minutes on the same machine, with the release run beside it,
+  and at 0924241 (the bench case after the release) in 24 minutes.

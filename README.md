@@ -106,7 +106,7 @@ The test command, which CI runs from a clean checkout, is
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
 top's early sign-off on its synthesized netlist, and the floorplan and scan target check. A clean checkout took
-29 minutes on this machine, with an empty environment, at commit 2a26f57, with the release run beside it. CI builds no tile views, so its early
+24 minutes on this machine, with an empty environment, at commit 0924241. CI builds no tile views, so its early
 synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
