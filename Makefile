@@ -63,11 +63,14 @@ floorplan-check: $(TILE)/place.def
 # for a top run, so that no phase asks for more than the 15 cores.
 # RELEASE=1 applies the release bars, under which an open item fails; a release compares its figures with
 # runs/signoff.csv and writes none, so it replaces --record.
+# Each run's constraint audit sessions are printed with their minutes against the time-out (make audit-minutes),
+# also after a run that failed, so that every run shows its headroom.
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -j 4
 SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift signoff-own
 signoff:
-	$(SIGNOFF_MAKE) signoff-top-func signoff-top-shift signoff-own
+	status=0; $(SIGNOFF_MAKE) signoff-top-func signoff-top-shift signoff-own || status=$$?; \
+	    $(MAKE) --no-print-directory audit-minutes || status=1; exit $$status
 
 signoff-tile-func signoff-tile-shift: signoff-tile-%: tile
 	signoff run signoff/lrn_tile.toml -j 4 -D workload=$* $(SIGNOFF_BARS)
@@ -81,9 +84,25 @@ signoff-top-shift: top signoff-tile-shift
 signoff-own: tile top
 	$(MAKE) --no-print-directory own-checks chain-sim-tile chain-sim-top
 
+# AUDIT MINUTES
+# The minutes of each audit session of the four sign-off runs, against the time-out that the configurations'
+# patience gives; it fails on a session that did not finish or took more than two thirds of its time-out.
+# audit-minutes-cases gives it a session that stopped and a run without one, and each must fail.
+SIGNOFF_RUNS := build/signoff
+.PHONY: audit-minutes audit-minutes-cases
+audit-minutes:
+	python3 scripts/audit_minutes.py \
+	    --config signoff/lrn_tile.toml $(SIGNOFF_RUNS)/lrn_tile-func $(SIGNOFF_RUNS)/lrn_tile-shift \
+	    --config signoff/lrn_top.toml $(SIGNOFF_RUNS)/lrn_top-func $(SIGNOFF_RUNS)/lrn_top-shift
+
+audit-minutes-cases:
+	! python3 scripts/audit_minutes.py --config signoff/lrn_top.toml tests/cases/audit_minutes_unfinished
+	! python3 scripts/audit_minutes.py --config signoff/lrn_top.toml tests/cases/audit_minutes_no_session
+	@echo "audit-minutes-cases: both bad inputs refused"
+
 # CONTINUOUS INTEGRATION
 # Make stops at the first failing step, so reaching the last line means that every step passed.
-CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check
+CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check audit-minutes-cases
 .PHONY: ci
 ci:
 	@for step in $(CI_STEPS); do \

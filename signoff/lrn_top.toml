@@ -1,8 +1,12 @@
 include = ["signoff/lrn_top.limits.toml", "signoff/lrn_top.bumps.toml", "signoff/workload/$workload.toml"]
 design = "designs/lrn_top.json"
 name = "lrn_top-$workload"
-# The constraint audits of the top ran past their 60-minute time-out on a loaded machine.
-patience = 3
+# The constraint audits of the top set this figure. Each traces every one of the top's 4,922 ports twice, and a trace
+# from an input costs the timer about a second whatever the port reaches, so an audit takes 100 to 190 minutes on
+# one core. The slowest, the shift mode's, took 159 and 172 minutes in two runs and did not finish in 180 minutes
+# in a third, about 97% through its output. Patience 6 gives every tool 360 minutes: about 190 minutes is then 53%,
+# inside the two thirds aimed at, with room for a machine a quarter slower. make audit-minutes prints each session.
+patience = 6
 
 # Each workload is its own run: -D workload=shift for shift power and IR
 [vars]
