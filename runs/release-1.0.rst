@@ -118,6 +118,50 @@ refused for its reason (3, 7 and 2 cases).
    handoff-chains-cases: 7 bad inputs refused
    ir-maps-cases: the maps refused both bad inputs
 
+A second clean run that timed out
+---------------------------------
+
+A second clean ``make signoff RELEASE=1``, of 07d972f (the design, constraints
+and flow of abc4a43), was run as above on a machine of the same kind (15
+cores, 48 GiB): a new clone, ``build/`` linked to an empty folder under
+/var/cache, the same empty environment. make exited 2 after 5 h 21 min.
+
+=================================  ==============  ==========================================
+Run                                Verdict         Note
+=================================  ==============  ==========================================
+``lrn_tile-func``, ``-shift``      SIGNOFF PASS    27 passed; lock N/A, no locked copy stood
+                                                   beside that clone
+``lrn_top-func``                   SIGNOFF PASS    30 passed, lock included
+``lrn_top-shift``                  SIGNOFF FAIL    clocks, sdc, constrained, exceptions: the
+                                                   shift audit had not finished after 180
+                                                   minutes; record then failed on the four
+                                                   figures that the audit gives
+=================================  ==============  ==========================================
+
+Every figure that it measured equals this release's (setup +42.6 ps, hold
++4.96 ps, 96.533 and 17.81 mW, tile +28.0 ps, 8.99 and 1.657 mW, die
+78,310 um2), and our own scripts passed.
+
+The audit sessions of both runs, from their folders' times (``make
+audit-minutes`` on this release's folders gives the first three columns):
+
+==================  =======  ===============  ===============
+Run                 Mode     This release     Second run
+==================  =======  ===============  ===============
+``lrn_top-func``    func     109 min          126 min
+``lrn_top-func``    capture  102 min          99 min
+``lrn_top-func``    shift    165 min          not recorded
+``lrn_top-shift``   func     114 min          128 min
+``lrn_top-shift``   capture  103 min          102 min
+``lrn_top-shift``   shift    172 min          over 180 min
+==================  =======  ===============  ===============
+
+The shift audit of ``lrn_top-shift`` had written 48,941 lines of its output
+when it was stopped, against about 74,000 for func. Against the 180-minute
+time-out of ``patience = 3``, this release's slowest audit used 95% and the
+second run's more than 100%, so one clean run of two signed off. Release 1.0.1
+replaces this release once it gives every audit headroom.
+
 What stays open or unchecked
 ----------------------------
 

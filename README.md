@@ -17,8 +17,23 @@ any open item, in both workloads at both levels, and our own scripts beside it. 
 each of our own scripts passed, in 4 hours 57 minutes in all (`runs/release-1.0.rst`). The runs are `lrn_tile-func` and
 `lrn_tile-shift` (t7, t8) and `lrn_top-func` and `lrn_top-shift` (p15, p16). The commits after abc4a43 change
 records, documents, the hand-off collection's rules and one bench case (75ca40d), so the design, constraints and
-flow are those of the release, and `make handoff` collected the views from the release run. The tag `release-1.0`
-marks abc4a43.
+flow are those of the release, and `make handoff` collected the views from the release run. The repository carries
+no tags: a release is named by its commit.
+
+A second clean `make signoff RELEASE=1`, of 07d972f (the design, constraints and flow of abc4a43), did not reproduce
+the release: make exited 2 after 5 h 21 min, because the top's shift-mode constraint audit ran past its 180-minute
+time-out in `lrn_top-shift`. Release 1.0 is therefore signed off by one run of two, and stands until release 1.0.1,
+which gives every audit headroom against its time-out, replaces it.
+
+| Run | Verdict | Note |
+|---|---|---|
+| `lrn_tile-func`, `lrn_tile-shift` | SIGNOFF PASS | 27 passed; the lock check N/A, since no locked copy stood beside that clone |
+| `lrn_top-func` | SIGNOFF PASS | 30 passed, lock included |
+| `lrn_top-shift` | SIGNOFF FAIL | clocks, sdc, constrained and exceptions: the shift audit had not finished after 180 minutes; record then failed on the four figures that the audit gives |
+
+Every figure that it measured equals the release's, and our own scripts passed. Its audit sessions took 126
+(func), 99 (capture) and 128, 102 and over 180 minutes (func, capture, shift) in the two top runs; the release run's
+took 109, 102, 165 and 114, 103, 172 (`runs/release-1.0.rst`).
 
 ## Targets and results
 
@@ -117,6 +132,7 @@ again with the views and, the netlist being the same, keeps the layout stages.
 | `make handoff` | the views of both levels, chain files and IR maps under `build/handoff`, with a manifest |
 | `make handoff-chains` | the chain files as delivered, 40 chains at the top, checked against the final netlists |
 | `make ir-maps`, `make ir-map-pictures` | static IR maps of both levels and workloads at 1.25 times the power, and their pictures in `doc/images` |
+| `make audit-minutes` | each sign-off run's constraint audit sessions with their minutes against the time-out; `make signoff` prints it at its end, and `audit-minutes-cases` gives it two bad inputs, each of which must fail |
 | `make own-checks` | flat timing and skew, four-state reset, SLVT share, hold-buffer area |
 | `make check-cases` | each own check on its bad input under `tests/cases`, where it must fail; `handoff-chains-cases`, `ir-maps-cases` and `handoff-cases` do the same for the hand-off |
 | `make chain-sim-tile chain-sim-top` | chain simulation over whole patterns on the final netlists; `make chain-sim-cases` runs it on 9 bad inputs, each of which must fail |
