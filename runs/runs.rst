@@ -12,13 +12,15 @@ RTL freeze is at commit 695cf58. Every run below from t3 and p7 on is of that
 RTL, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
-Four records have no row, because their runs reached no layout stage of
+Five records have no row, because their runs reached no layout stage of
 their own. ``top-ir-floorplan`` is the grid analysis at floorplan
 (``make top-ir``), ``top-mutants`` the function checks of
 ``top-function-cd0f31a`` (sign-off with ``--only`` on the bench, coverage,
 mutants and gate-level simulation), ``tile-mutants`` the tile's function
 checks with the shortest core resets in the bench, and ``top-tree-budgets``
-a what-if timing study on the layout of p13. The release run of ``make signoff`` is
+a what-if timing study on the layout of p13, and ``top-audit-time`` the
+timer's query cost behind the constraint audit's time (``make query-time`` on
+the layout of p15). The release run of ``make signoff`` is
 recorded in ``release-1.0``.
 
 .. list-table::
