@@ -74,8 +74,8 @@ target in the same run (`make signoff` runs our own scripts beside the sign-off 
 RTL is frozen at commit 695cf58. Later changes were to the bench, constraints, flow and documents.
 
 Closed:
-- Release 1.0 (abc4a43) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
-  workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
+- Release 1.0 (abc4a43) is signed off by one clean run of two (the second timed out in the top's shift audit, above):
+  one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
   constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
   simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
   share and the hold-buffer area).
@@ -98,6 +98,10 @@ Closed:
   stays.
 
 Open:
+- Release 1.0.1, which gives the top's constraint audits a time-out of 360 minutes (`patience = 6`) against the
+  159 to about 190 minutes that the slowest took, is not yet signed off. The audit's time is the timer's cost of
+  about a second for each of about 7,500 queries from the inputs, and no constraint shortens it without weakening
+  one (`runs/top-audit-time.rst`).
 - One control mutant of the top's draw survives (91 in `rtl/top_regs.sv`). It lets the core recover one `apb_clk`
   cycle sooner after a core reset, which no port can tell from the design and every stated bound allows
   (`runs/top-mutants.rst`).
