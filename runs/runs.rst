@@ -20,8 +20,8 @@ mutants and gate-level simulation), ``tile-mutants`` the tile's function
 checks with the shortest core resets in the bench, and ``top-tree-budgets``
 a what-if timing study on the layout of p13, and ``top-audit-time`` the
 timer's query cost behind the constraint audit's time (``make query-time`` on
-the layout of p15). The release run of ``make signoff`` is
-recorded in ``release-1.0``.
+the layout of p15). The release runs of ``make signoff`` are
+recorded in ``release-1.0`` and ``release-1.0.1``.
 
 .. list-table::
    :header-rows: 1
@@ -305,4 +305,51 @@ recorded in ``release-1.0``.
      - 0
      - 6,398
      - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p15.
+       17.8 mW, IR 0.24%
+   * - t9
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS under the release bars
+       (``release-1.0.1``), built from a clean checkout at 4304971. Same
+       figures as t7. 39 minutes, beside the top's layout
+   * - t10
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t9.
+       IR 0.074%, 1.66 mW
+   * - p17
+     - top
+     - sign-off (release)
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-func`` SIGNOFF PASS under the release bars
+       (``release-1.0.1``), built from a clean checkout at 4304971 with
+       ``patience = 6``. Same figures as p15. 4 h 19 min at five cores;
+       slowest audit 178 min, 49% of its time-out
+   * - p18
+     - top
+     - sign-off (release)
+     - +42.6
+     - 0
+     - +5.0
+     - 3 (0 short)
+     - 0
+     - 6,398
+     - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p17.
        17.8 mW, IR 0.24%
