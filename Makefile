@@ -130,7 +130,7 @@ $(QUERY_TIME)/shift_open.tsv: $(QUERY_TIME)/shift_open/lrn_top_shift.sdc
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first failing step, so reaching the last line means that every step passed.
-CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check audit-minutes-cases
+CI_STEPS := function unit tile-ci equiv-cases top-early-synth floorplan-check audit-minutes-cases buffer-groups-cases
 .PHONY: ci
 ci:
 	@for step in $(CI_STEPS); do \

@@ -114,3 +114,19 @@ check-cases:
 	! $(CASE_MAKE) check-flat FLAT_TILE_NETLIST=tests/cases/checks_flat_tile_stub.v
 	grep -q 'u_tile0 holds no register' $(CASES)/flat/func_slow.log
 	@echo "check-cases: every check failed on its bad input"
+
+# BUFFER GROUPS
+# Repair, hold, port and clock buffers of both levels by instance name, with where each group's cells end. A record
+# of the layout, not a check with a limit; it fails on a netlist whose cells do not carry the repairs' names, and
+# buffer-groups-cases gives it a netlist without hold names and one without repair names.
+.PHONY: buffer-groups buffer-groups-cases
+buffer-groups:
+	@mkdir -p $(CHECKS)
+	python3 scripts/buffer_groups.py $(TILE)/lrn_tile.v --top lrn_tile | tee $(CHECKS)/buffer_groups_tile.txt
+	python3 scripts/buffer_groups.py $(TOP)/lrn_top.v --top lrn_top --block-lef $(TILE_LEF) \
+	    | tee $(CHECKS)/buffer_groups_top.txt
+
+buffer-groups-cases:
+	! python3 scripts/buffer_groups.py tests/cases/buffer_groups_no_hold.v --top lrn_top
+	! python3 scripts/buffer_groups.py tests/cases/buffer_groups_no_repair.v --top lrn_top --placed
+	@echo "buffer-groups-cases: both bad inputs refused"
