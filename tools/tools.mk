@@ -25,6 +25,12 @@ build/lrn_tile/views/lrn_tile_%.lib: build/lrn_tile/stamps/views.sha
 	VIEW_CORNER=$* $(PNR) flow/tile/views.tcl > build/lrn_tile/logs/views_$*.log 2>&1 \
 	    || (tail -30 build/lrn_tile/logs/views_$*.log; exit 1)
 
+# Each mode and corner's hand-off SDC is written in a session of its own (stem MODE_CORNER).
+build/lrn_tile/views/lrn_tile_%.sdc: build/lrn_tile/stamps/sdc.sha
+	@mkdir -p build/lrn_tile/views build/lrn_tile/logs
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(PNR) flow/tile/sdc.tcl \
+	    > build/lrn_tile/logs/sdc_$*.log 2>&1 || (tail -30 build/lrn_tile/logs/sdc_$*.log; exit 1)
+
 # The router writes the GDS, with the kit's cells merged in.
 build/lrn_tile/lrn_tile.gds: build/lrn_tile/stamps/gds.sha
 	@mkdir -p build/lrn_tile/logs
