@@ -37,6 +37,7 @@ TILE_SDC := constraints/lrn_tile_func.sdc constraints/lrn_tile_shift.sdc constra
     constraints/lrn_tile_ports.sdc
 TILE_STAGES := floorplan pdn scan place cts route finish
 TILE_CORNERS := slow typical fast
+TILE_MODES := func shift capture
 
 # Each stage's inputs: the checkpoint of the stage before, its script and the constraints it reads.
 tile_inputs_synth := $(RTL_lrn_tile) $(TILE_SDC) tools/synth.tcl
@@ -49,6 +50,7 @@ tile_inputs_route := $(TILE)/cts.odb $(TILE_SDC) flow/tile/route.tcl flow/tile/r
 tile_inputs_finish := $(TILE)/route.odb $(TILE_SDC) flow/tile/finish.tcl flow/tile/read.tcl
 tile_inputs_views := $(TILE)/finish.odb $(TILE)/lrn_tile.spef constraints/lrn_tile_flow.sdc \
     constraints/lrn_tile_ports.sdc flow/tile/views.tcl
+tile_inputs_sdc := $(TILE)/finish.odb $(TILE)/lrn_tile.spef $(TILE_SDC) flow/tile/sdc.tcl
 tile_inputs_gds := $(TILE)/finish.odb tools/gds.tcl
 
 # CONTENT STAMPS
@@ -57,18 +59,19 @@ $(TILE)/stamps/%.sha: FORCE
 	@scripts/content_stamp.sh $@ $(tile_inputs_$*)
 
 # Inputs that are built come first.
-$(foreach step,synth $(TILE_STAGES) views gds,\
+$(foreach step,synth $(TILE_STAGES) views sdc gds,\
     $(eval $(TILE)/stamps/$(step).sha: $(filter $(TILE)/%,$(tile_inputs_$(step)))))
 
 FORCE:
 
 # STAGE TARGETS
-.PHONY: tile-synth $(addprefix tile-,$(TILE_STAGES)) tile-views tile-gds tile tile-ci tile-early
+.PHONY: tile-synth $(addprefix tile-,$(TILE_STAGES)) tile-views tile-sdc tile-gds tile tile-ci tile-early
 tile-synth: $(TILE)/synth.v
 $(foreach stage,$(TILE_STAGES),$(eval tile-$(stage): $(TILE)/$(stage).odb))
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE)/views/lrn_tile_$(corner).lib)
+tile-sdc: $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS),$(TILE)/views/lrn_tile_$(mode)_$(corner).sdc))
 tile-gds: $(TILE)/lrn_tile.gds
-tile: tile-views tile-gds
+tile: tile-views tile-sdc tile-gds
 
 # Continuous integration stops after the placement's own checks and the early sign-off.
 tile-ci: tile-place tile-early
