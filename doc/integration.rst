@@ -54,10 +54,11 @@ and starts no layout stage. The tile's views are used inside the top only.
      - Sign-off ``parasitics`` and ``slack``. The file is sign-off's own
        extraction.
    * - SDC
-     - func, shift, capture, with ``lrn_tile_ports.sdc``
+     - func, shift and capture, each at slow, typical and fast
      - one for each mode and corner, beside its Liberty view
      - Sign-off ``sdc``, ``constrained`` and ``exceptions`` on the
-       constraints in ``constraints/``.
+       committed constraints in ``constraints/`` that they are written
+       from. No check reads the written files.
    * - Chain definitions
      - 4 chains
      - 40 chains
@@ -91,16 +92,22 @@ them: the reference register in func and capture, and in shift the mean
 arrival of the falling edge of ``scan_clk``, which the last line of the file
 records. The SDC therefore needs no file outside the hand-off. The hand-off
 refuses an SDC that records an arrival of 0 ps, because that means the
-session found no register to measure. The tile's SDCs are the committed
-constraints. They source the sign-off command's SDC procedures
-(``sdc.tcl`` in its installation), which are not handed off, so the tile's
-SDCs do not stand alone outside an installation of that command.
+session found no register to measure.
 
-Both levels' Liberty views are written with ``port_drivers`` set to 0, so
-that the port files set no driving cell on the inputs. The drivers outside,
-the top's for the tile and the chip's for the top, are timed where they
-stand, and a driving cell inside the view would be counted into every arc a
-second time. The outputs keep their load of 4 fF in the SDC.
+The tile's SDCs are written the same way by ``flow/tile/sdc.tcl``, in a
+session for each mode and corner, from the final database and the router's
+extraction (``make tile-sdc``, part of ``make tile``). The tile has
+registers on ``clk`` in every mode, so each file names the register nearest
+the mean arrival at its corner, and the session stops where it finds none.
+The hand-off refuses, before it copies anything, a tile or top SDC that
+names a file outside it, either by a command such as ``source`` or by a
+path.
+
+Both levels' Liberty views and SDCs are written with ``port_drivers`` set
+to 0, so that the port files set no driving cell on the inputs. The drivers
+outside, the top's for the tile and the chip's for the top, are timed where
+they stand, and a driving cell inside the view would be counted into every
+arc a second time. The outputs keep their load of 4 fF in the SDC.
 
 Pin sides
 ---------

@@ -13,11 +13,23 @@ MODES = ("func", "shift", "capture")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 RC_CORNERS = ("SS", "TT", "FF")
 BUDGET_RECORD = re.compile(r"^# budgets count from a mean register arrival of (-?[0-9.]+) ps$", re.M)
+# SDC lines that name a file. A pin's name holds a slash too, so a path must begin with one (or with ~, . or ..) or
+# end in a file's extension.
+FILE_COMMAND = re.compile(r"(?:^|[\[;{])[ \t]*(source|read_sdc|open|load|exec|file)(?=[ \t\]]|$)", re.M)
+FILE_PATH = re.compile(r"(?:^|[ \t{\"'=\[(])((?:~|\.{1,2})?/[\w.+-]+(?:/[\w.+-]+)*"
+                       r"|[\w.+-]+(?:/[\w.+-]+)+\.(?:tcl|sdc|lib|gz|spef|db|odb|def|lef|v|sv|json|toml|txt))", re.M)
+FILE_NAME = re.compile(r"(?:^|[ \t{\"'=\[(])([\w+-]+\.(?:tcl|sdc|spef|lib|db|odb|def|lef|json|toml))"
+                       r"(?=[ \t}\"'\]);]|$)", re.M)
 CHUNK = 1 << 22
 
 
 class HandoffError(Exception):
     pass
+
+
+def handed_sdcs(folder, level):
+    """The SDC of each mode and corner that a level hands off."""
+    return [folder / f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 
 
 def handed_name(level, name):
@@ -135,13 +147,16 @@ def plan_views(args, runs):
                   [tile_run.judged(["equiv", "rtl"]) + " (on the same layout's DEF)"]
                   + netlist_checks(args, "lrn_tile", netlist),
                   [(tile / "finish.def", tile_run)]))
-    tile_sdc = [(Path("constraints") / f"lrn_tile_{mode}.sdc", f"lrn_tile_{mode}.sdc") for mode in MODES]
-    views.append(("lrn_tile", "SDC, func shift capture",
-                  tile_sdc + [(Path("constraints/lrn_tile_ports.sdc"), "lrn_tile_ports.sdc")],
-                  [tile_run.judged(["sdc", "constrained", "exceptions", "slack"]),
-                   "the files source /opt/signoff/sdc.tcl, which is not handed off, because the tile is used "
-                   "inside the top only"],
-                  [(source, tile_run) for source, _ in tile_sdc]))
+    committed = [Path("constraints") / f"lrn_tile_{mode}.sdc" for mode in MODES]
+    views.append(("lrn_tile", "SDC, each mode and corner",
+                  [(path, path.name) for path in handed_sdcs(args.tile_sdc, "lrn_tile")],
+                  ["written by flow/tile/sdc.tcl from the final database and the router's SPEF, a session for "
+                   "each mode and corner; no check reads them",
+                   "read from constraints/lrn_tile_MODE.sdc with lrn_tile_ports.sdc, without the ports' driving cell"]
+                  + [tile_run.judged(["sdc", "constrained", "slack"], mode) + f" on {path}"
+                     for mode, path in zip(MODES, committed)]
+                  + [tile_run.judged(["exceptions"]) + " on all three"],
+                  [(tile / "finish.def", tile_run)] + [(path, tile_run) for path in committed]))
 
     # TOP
     views.append(("lrn_top", "GDS", [(top / "lrn_top.gds", "lrn_top.gds")],
@@ -207,7 +222,11 @@ def maker(path):
         return " (made by make signoff)"
     if len(parts) > 2 and parts[0] == "build" and parts[1] in LEVELS:
         target = "tile" if parts[1] == "lrn_tile" else "top"
-        return f" (made by make {target}-views)" if parts[2] == "views" else f" (made by make {target})"
+        if parts[2] != "views":
+            return f" (made by make {target})"
+        if target == "tile" and Path(path).suffix == ".sdc":
+            return " (made by make tile-sdc)"
+        return f" (made by make {target}-views)"
     return ""
 
 
@@ -245,6 +264,33 @@ def check_budgets(views):
                 if float(value) == 0:
                     raise HandoffError(f"{source}: its port budgets count from a register arrival of 0 ps, "
                                        "which the session that wrote it could not measure")
+
+
+def file_references(path):
+    """Lines of the SDC that read or name a file; comments are searched for paths only."""
+    content = Path(path).read_text(errors="replace")
+    if not any(pattern.search(content) for pattern in (FILE_COMMAND, FILE_PATH, FILE_NAME)):
+        return []
+    found = []
+    for number, line in enumerate(content.splitlines(), start=1):
+        text = line.strip()
+        patterns = (FILE_PATH,) if text.startswith("#") else (FILE_COMMAND, FILE_PATH, FILE_NAME)
+        names = [match.group(1) for pattern in patterns for match in pattern.finditer(text)]
+        if names:
+            found.append((number, ", ".join(dict.fromkeys(names)), text))
+    return found
+
+
+def check_standalone(paths):
+    """A handed-off SDC must time its level with the hand-off's files alone. A missing SDC is left to require."""
+    refused = []
+    for path in paths:
+        if path.is_file():
+            refused += [f"  {path}:{number}: {name} names a file outside the hand-off ({text[:80]})"
+                        for number, name, text in file_references(path)]
+    if refused:
+        shown = refused[:10] + ([f"  and {len(refused) - 10} more"] if len(refused) > 10 else [])
+        raise HandoffError("SDCs that do not stand alone:\n" + "\n".join(shown))
 
 
 def unexpected_files(out, planned):
@@ -327,6 +373,8 @@ def main():
     parser = argparse.ArgumentParser(description="Collects both levels' hand-off views and writes the manifest")
     parser.add_argument("--out", type=Path, default=Path("build/handoff"))
     parser.add_argument("--top-views", type=Path, default=Path("build/lrn_top/views"))
+    parser.add_argument("--tile-sdc", type=Path, default=Path("build/lrn_tile/views"),
+                        help="folder of the tile's SDCs written by make tile-sdc")
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="folder of the sign-off runs")
     parser.add_argument("--chains", type=Path, help="folder with LEVEL/LEVEL.chains; default --out")
     parser.add_argument("--ir-maps", type=Path, default=Path("build/ir_maps"))
@@ -337,6 +385,8 @@ def main():
 
     try:
         commit, tree = git_state()
+        # The SDCs need no sign-off run, so they are read first.
+        check_standalone(handed_sdcs(args.tile_sdc, "lrn_tile") + handed_sdcs(args.top_views, "lrn_top"))
         runs = {name: Run(args.signoff / name)
                 for name in ("lrn_tile-func", "lrn_tile-shift", "lrn_top-func", "lrn_top-shift")}
         views = plan_views(args, runs)

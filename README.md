@@ -137,7 +137,7 @@ again with the views and, the netlist being the same, keeps the layout stages.
 
 | Target | What it does |
 |---|---|
-| `make tile`, `make top` | each level from RTL to GDS, LEF, Liberty per corner, netlist and SPEF (stage targets `tile-floorplan` ... `top-finish`) |
+| `make tile`, `make top` | each level from RTL to GDS, LEF, Liberty per corner, netlist and SPEF, and the SDCs handed off for each mode and corner (stage targets `tile-floorplan` ... `top-finish`) |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command in both workloads with `--record`, and our own checks, ordered by their dependencies; `RELEASE=1` applies the release bars in place of `--record` |
 | `make handoff` | the views of both levels, chain files and IR maps under `build/handoff`, with a manifest |
 | `make handoff-chains` | the chain files as delivered, 40 chains at the top, checked against the final netlists |
