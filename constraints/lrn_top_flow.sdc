@@ -7,6 +7,7 @@ create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_groups -logically_exclusive -group {core_clk apb_clk} -group scan_clk
 
 # TEST CONTROLS
+# The layout is timed with this file up to the clock tree, and with sign-off's three modes after it.
 # test_mode and scan_en are left free, so that the layout times both the functional paths and the shift paths, and
 # the selector gates, whose enables would otherwise be constant, pass the functional clock to the timer.
 

@@ -18,8 +18,10 @@ set_load 4 [all_outputs]
 # register to refer to, it names the clock in $arrival_clock and the delays count from that clock's mean register
 # arrival, read here once the drivers, loads and derates are set, since these move it: inputs add the arrival and
 # outputs take it off. 1 ps on each side keeps each budget at its limit after rounding.
+# A session with several scenes names the one being read in flow_scene.
 if {[info exists arrival_clock]} {
-    set arrival [mean_clock_arrival $arrival_clock]
+    set scene [expr {[info exists ::flow_scene] ? $::flow_scene : ""}]
+    set arrival [mean_clock_arrival $arrival_clock $scene]
     # The helper's copy for the router's timer, which lacks OpenSTA's set_input_delay_cmd, measures rising-edge
     # registers alone and gives 0 where every register takes the clock inverted. The falling edge's arrival is then
     # measured here, the same way, in this session's only corner. Elsewhere a 0 means ideal clocks, and stays.
@@ -29,7 +31,8 @@ if {[info exists arrival_clock]} {
         set fall_edge [sta::time_sta_ui [lindex [[lindex [get_clocks $arrival_clock] 0] waveform] 1]]
         set arrivals {}
         foreach pin [all_registers -fall_clock $arrival_clock -edge_triggered -clock_pins] {
-            with_output_to_variable text [list report_arrival -digits 6 $pin]
+            with_output_to_variable text [list report_arrival {*}[expr {$scene ne "" ? "-scene $scene" : ""}] \
+                -digits 6 $pin]
             if {[regexp "\\($arrival_clock v\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
                 lappend arrivals [expr {($early + $late) / 2 - $fall_edge}]
             }
@@ -39,7 +42,7 @@ if {[info exists arrival_clock]} {
         }
         set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
-    unset arrival_clock
+    unset arrival_clock scene
     set input_max [expr {$arrival + 1}]
     set input_min [expr {$arrival - 1}]
     set output_max [expr {1 - $arrival}]

@@ -30,6 +30,9 @@ export PLATFORM_DIR
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 export SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 
+# Settings of the router that OpenROAD lacks, which the layout scripts source where this names them
+export ROUTER_SETTINGS := tools/router.tcl
+
 # TILE
 TILE := build/lrn_tile
 RTL_lrn_tile := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lrn_tile.json"))["files"]))')

@@ -25,7 +25,7 @@ $(TOP)/synth.v: private export KEEP_MODULES := top_column
 $(TOP)/synth.v: private export BLOCK_LIBS := $(filter %_slow.lib,$(TILE_VIEWS))
 
 # Each stage's inputs: the checkpoint of the stage before, its scripts and the constraints it reads.
-top_read := flow/top/read.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_VIEWS)
+top_read := flow/top/read.tcl $(ROUTER_SETTINGS) $(TOP_SDC) $(TILE_LEF) $(TILE_VIEWS)
 top_inputs_synth := $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS) tools/synth.tcl
 top_inputs_floorplan := $(TOP)/synth.v flow/top/floorplan.tcl $(top_read)
 top_inputs_pins := $(TOP)/floorplan.odb flow/top/pins.tcl $(top_read)
@@ -34,7 +34,7 @@ top_inputs_scan := $(TOP)/pdn.odb flow/top/scan.tcl flow/scan/swap.tcl $(top_rea
 top_inputs_place := $(TOP)/scan.odb flow/top/place.tcl flow/scan/stitch.tcl $(top_read)
 top_inputs_cts := $(TOP)/place.odb flow/top/cts.tcl $(top_read)
 top_inputs_route := $(TOP)/cts.odb flow/top/route.tcl $(top_read)
-top_inputs_eco := $(TOP)/route.odb flow/top/eco.tcl constraints/lrn_top_capture.sdc $(top_read)
+top_inputs_eco := $(TOP)/route.odb flow/top/eco.tcl $(top_read)
 top_inputs_finish := $(TOP)/eco.odb flow/top/finish.tcl $(top_read)
 top_inputs_ir := $(TOP)/pdn.odb flow/top/ir.tcl $(top_read)
 top_inputs_gds := $(TOP)/finish.odb $(TILE_GDS)

@@ -31,13 +31,14 @@ write_abstract_lef -bloat_occupied_layers $build/lrn_top.lef
 # PARASITICS AND TIMING
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $build/lrn_top.spef
+define_signoff_scenes
 read_spef $build/lrn_top.spef
-read_sdc $::env(TOP_FLOW_SDC)
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -format full_clock \
-        > $build/reports/finish_setup_$corner.txt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -format full_clock \
-        > $build/reports/finish_hold_$corner.txt
+read_signoff_modes
+foreach scene $signoff_scenes {
+    report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack -format full_clock \
+        > $build/reports/finish_setup_$scene.txt
+    report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -format full_clock \
+        > $build/reports/finish_hold_$scene.txt
 }
 report_clock_latency -include_internal_latency > $build/reports/finish_latency.txt
 report_clock_skew -include_internal_latency > $build/reports/finish_skew.txt

@@ -9,8 +9,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # GLOBAL PLACEMENT
 # The top's cells fill about a fifth of the free rows. A low target density and a site of padding on each side keep
 # the merge and select logic spread along the spine instead of packed against the tile pins, which leaves tracks
-# for the spine's wires.
-global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
+# for the spine's wires. Timing weights the nets, but the placer adds no buffers: those it adds early in the
+# spreading follow wires that later shrink, and no later repair takes them out.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.35 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Chains 32 to 38 take the core flops and chain 39 the APB flops, each on its own clock branch, so every hop keeps

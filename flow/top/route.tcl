@@ -2,7 +2,6 @@ set clock_tree_built 1
 set stage_input cts
 source [file join [file dirname [info script]] read.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # A fifth of each layer is held back for the detailed router. A quarter, as at placement, left some 80 edges at the
@@ -12,23 +11,24 @@ set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# The port budgets are read again once the wires of the clock trees are estimated. Hold is left to the ECO stage,
-# on the extracted layout, for the reason given at the clock tree.
+# The port budgets are read again once the wires of the clock trees are estimated, with the clock tree's setup
+# margin. Hold is left to the ECO stage, on the extracted layout, for the reason given at the clock tree.
 global_route -start_incremental
+define_signoff_scenes
 estimate_parasitics -global_routing
-read_sdc $::env(TOP_FLOW_SDC)
-repair_timing -setup
+read_signoff_modes
+repair_timing -setup -setup_margin 32
 detailed_placement
 global_route -end_incremental
 check_placement
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -format full_clock \
-        > $build/reports/route_global_setup_$corner.txt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -format full_clock \
-        > $build/reports/route_global_hold_$corner.txt
+foreach scene $signoff_scenes {
+    report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack -format full_clock \
+        > $build/reports/route_global_setup_$scene.txt
+    report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -format full_clock \
+        > $build/reports/route_global_hold_$scene.txt
 }
 report_worst_slack -max
 report_tns -max
