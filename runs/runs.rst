@@ -13,15 +13,18 @@ RTL, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
 Five records have no row, because their runs reached no layout stage of
-their own. ``top-ir-floorplan`` is the grid analysis at floorplan
+their own, and one keeps its own table. ``top-ir-floorplan`` is the grid analysis at floorplan
 (``make top-ir``), ``top-mutants`` the function checks of
 ``top-function-cd0f31a`` (sign-off with ``--only`` on the bench, coverage,
 mutants and gate-level simulation), ``tile-mutants`` the tile's function
 checks with the shortest core resets in the bench, and ``top-tree-budgets``
 a what-if timing study on the layout of p13, and ``top-audit-time`` the
 timer's query cost behind the constraint audit's time (``make query-time`` on
-the layout of p15). The release runs of ``make signoff`` are
-recorded in ``release-1.0`` and ``release-1.0.1``.
+the layout of p15). ``top-buffer-recovery`` keeps its trials of the top's
+flow (E1 to E10, each run to the ECO and judged by the flow's timer, power
+and some by sign-off with ``--only``) in a table of its own. The release runs
+of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1`` and
+``release-1.1``.
 
 .. list-table::
    :header-rows: 1
