@@ -13,9 +13,9 @@ read_signoff_modes
 # HOLD ON THE EXTRACTED LAYOUT
 # One repair covers func, shift and capture at both corners, with the budgets that sign-off gives each. The kit's
 # delay cells hold several times a buffer's delay in the same area, so they are allowed for this repair alone, in the
-# regular threshold voltage. Ends under 7 ps are padded to 7 ps: the block's hold margin is 4.9 ps, which the tile
-# sets, and sign-off's extraction reads hold about 2 ps lower than this one. The repair keeps 30 ps of setup, the
-# block's 28 ps with 2 ps to spare.
+# regular threshold voltage. Ends under 10 ps are padded to 10 ps: the block's hold margin is 4.9 ps, which the tile
+# sets, and sign-off read a scan hop in a column 3.4 ps lower than this session does (+3.7 ps for +7.1 ps). The
+# repair keeps 30 ps of setup, the block's 28 ps with 2 ps to spare.
 file mkdir $build/reports
 set file [open $build/reports/eco_hold.txt w]
 foreach scene $signoff_scenes {
@@ -24,7 +24,7 @@ foreach scene $signoff_scenes {
 }
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 7 -setup_margin 30 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental
