@@ -46,7 +46,8 @@ E7     E6 with OpenROAD's wire value of M4 and M5 in     45,219  7,674   3,317  
        place of the rules
 E8     E6 with sign-off's modes after the tree and 40    42,311  5,427   2,768  1,292  4,927  +38.9  +7.1
        ps of setup margin
-E10    E8 with a 32 ps setup margin (taken)              42,230  5,452   2,735  1,152  4,927  +39.3  +7.1
+E10    E8 with a 32 ps setup margin                      42,230  5,452   2,735  1,152  4,927  +39.3  +7.1
+E10h   E10 with hold padded to 10 ps (taken)             43,134  5,452   2,735  2,056  4,927  +39.9  +10.1
 =====  ================================================  ======  ======  =====  =====  =====  =====  ====
 
 Placement repair on the kit's average wire
@@ -95,6 +96,14 @@ Sign-off's modes in the flow
     where E6, without a margin, added none and stopped at +26 ps. We took
     32 ps, which keeps 4 ps over the block's 28 ps at SS.
 
+    Sign-off's ``slack`` check on E10 (``--only``, func workload) passed,
+    with setup +46.0 ps at SS in func and capture and +38.6 ps in shift, but
+    hold at FF read +3.7 ps, under the block's 4.9 ps margin, on a scan hop
+    between two R4 registers of column 2 that the flow read at +7.1 ps. The
+    scan hops now have no padding beyond the margin, and sign-off's
+    extraction read that one 3.4 ps lower. The ECO now pads ends under 10 ps
+    (E10h), which took 2,056 hold cells in place of 1,152.
+
     The first version defined the capture and shift scenes after the
     parasitics were read, so those scenes were timed without wires, and
     hold repair stopped at -40 ps with 4,598 cells. The scenes are now
@@ -122,6 +131,7 @@ Trial  Total mW  Top's own  Register  Clock  Logic  Repair  Port   Hold
 E5     96.22     24.30      9.87      3.95   3.16   5.36    1.72   0.25
 E6     94.62     22.70      10.34     3.94   3.20   3.41    1.76   0.06
 E8     95.20     23.28      10.19     3.93   3.14   3.98    1.78   0.27
+E10    95.13     23.21      10.14     3.93   3.16   4.01    1.76   0.22
 =====  ========  =========  ========  =====  =====  ======  =====  ====
 
 The buffers' share of power is far below their share of cells. A repeater
@@ -133,15 +143,16 @@ and 386 SDFHx3 in E8, against 684 and none). The registers' clock pins
 power, and no trial changed them. The target of 22.1 mW was not reached;
 the best trial, E6, came to 22.70 mW (7.7% below 1.0) but keeps only
 +31.5 ps of setup in the flow under the flow's own constraints, and the
-taken flow (E8 and E10) to 23.28 mW (5.4% below).
+flows with sign-off's modes (E8 and E10) to 23.28 and 23.21 mW (5.4% and
+5.7% below). E10 gave 4.27 mW in the shift workload, against 4.55 mW.
 
 What was not checked
 --------------------
 
 - The trials were judged by the flow's timer. Sign-off timing was run on E5
-  alone (``--only slack,electrical``: setup +49.6 ps at SS in func and
-  capture and +53.2 ps in shift, hold +5.4 ps at FF, both checks passed);
-  its constraint audit was stopped, as it takes hours.
+  (``--only slack,electrical``: setup +49.6 ps at SS in func and capture and
+  +53.2 ps in shift, hold +5.4 ps at FF, both checks passed) and on E10
+  (above). Their constraint audits were not run, as they take hours.
 - A trial with a smaller clock-tree buffer list ran, but its layout was not
   read and it is not judged here.
 - The R4 clock was not moved; with the padding gone it was not needed.
