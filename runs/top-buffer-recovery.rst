@@ -48,6 +48,8 @@ E8     E6 with sign-off's modes after the tree and 40    42,311  5,427   2,768  
        ps of setup margin
 E10    E8 with a 32 ps setup margin                      42,230  5,452   2,735  1,152  4,927  +39.3  +7.1
 E10h   E10 with hold padded to 10 ps (taken)             43,134  5,452   2,735  2,056  4,927  +39.9  +10.1
+E12    E10h with SDFHx3 and SDFHx4 barred from repair    41,103  2,711   2,848  2,828  4,927  +32.1  +10.1
+E13    E10h with no setup margin in the repairs          41,358  3,828   2,750  1,789  4,927  +27.1  +10.1
 =====  ================================================  ======  ======  =====  =====  =====  =====  ====
 
 Placement repair on the kit's average wire
@@ -132,6 +134,9 @@ E5     96.22     24.30      9.87      3.95   3.16   5.36    1.72   0.25
 E6     94.62     22.70      10.34     3.94   3.20   3.41    1.76   0.06
 E8     95.20     23.28      10.19     3.93   3.14   3.98    1.78   0.27
 E10    95.13     23.21      10.14     3.93   3.16   4.01    1.76   0.22
+E10h   95.28     23.36      10.14     3.93   3.15   4.01    1.75   0.39
+E12    94.92     23.00      10.15     3.85   3.73   2.98    1.65   0.63
+E13    94.96     23.04      10.20     3.93   3.20   3.64    1.73   0.34
 =====  ========  =========  ========  =====  =====  ======  =====  ====
 
 The buffers' share of power is far below their share of cells. A repeater
@@ -145,6 +150,14 @@ the best trial, E6, came to 22.70 mW (7.7% below 1.0) but keeps only
 +31.5 ps of setup in the flow under the flow's own constraints, and the
 flows with sign-off's modes (E8 and E10) to 23.28 and 23.21 mW (5.4% and
 5.7% below). E10 gave 4.27 mW in the shift workload, against 4.55 mW.
+
+Two more trials aimed at power alone, on the taken flow. Barring the two
+largest scan flops from repair (E12) left the registers' row where it was
+(10.15 mW), since repair then drove the long wires with gates and hold cells
+instead, and the top came to 23.00 mW. Taking the setup margin out of the
+repairs (E13) saved 0.3 mW and left +27.1 ps in shift, under the block's
+margin. The taken flow (E10h) is the release's, at 23.36 mW, 5.1% below
+1.0.
 
 What was not checked
 --------------------
