@@ -169,3 +169,8 @@ What was not checked
 - A trial with a smaller clock-tree buffer list ran, but its layout was not
   read and it is not judged here.
 - The R4 clock was not moved; with the padding gone it was not needed.
+- No trial gave the OR chain from R4 to R5 or the tiles' north pins a layer
+  or repeater rule of their own. With the rules' estimates the repair already
+  prices those nets on the upper layers, and the buffers ending at the
+  ``lane_data`` outputs fell from 1,893 to 1,016 (E10h, repair and slew
+  together).
