@@ -356,3 +356,51 @@ of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1`` and
      - 6,398
      - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p17.
        17.8 mW, IR 0.24%
+   * - t11
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS under the release bars
+       (``release-1.1``), built from a clean checkout at e674664. The tile's
+       layout of 1.0.1; 8.99 mW
+   * - t12
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t11.
+       1.66 mW
+   * - p19
+     - top
+     - sign-off (release)
+     - +38.6
+     - 0
+     - +5.4
+     - not kept
+     - 0
+     - 5,742
+     - ``lrn_top-func`` SIGNOFF PASS under the release bars
+       (``release-1.1``), built from a clean checkout at e674664 with the
+       buffer-recovery flow. 43,126 placed cells, 95.3 mW (top's own
+       23.4 mW); slowest audit of the release 136 min, 38% of its time-out.
+       The run's folder was lost before its IR figure was taken down
+   * - p20
+     - top
+     - sign-off (release)
+     - +38.6
+     - 0
+     - +5.4
+     - not kept
+     - 0
+     - 5,742
+     - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p19.
+       17.5 mW (top's own 4.29 mW)

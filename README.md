@@ -9,9 +9,22 @@ tiles on the rising edge of `scan_clk`, even tiles and the top on the falling ed
 
 ![lrn_top layout](doc/images/lrn_top_layout.png)
 
+## Release 1.1
+
+Release 1.1 is commit e674664. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
+environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars in both
+workloads at both levels, with our own scripts beside it. Every run ended SIGNOFF PASS (t11, t12, p19, p20), each of
+our own scripts passed, and the slowest constraint audit took 136 minutes, 38% of its 360-minute time-out, in
+4 h 39 min in all (`runs/release-1.1.rst`). Against 1.0.1 the top's flow adds no buffers in placement, takes its
+estimates from the kit's extraction rules, pads only hold ends under its margin, and after the clock tree repairs and
+reports in sign-off's own modes at SS and FF; the top's placed cells fell from 52,290 to 43,126 (target 46,000 met)
+and its own func power from 24.6 to 23.4 mW, 5.1% (target 10%, missed; `runs/top-buffer-recovery.rst`). The RTL,
+the bench and the workloads are unchanged. The commits after e674664 change records and documents only. Figures in
+the table below come from that run unless the row says otherwise.
+
 ## Release 1.0.1
 
-Release 1.0.1 is commit 4304971. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
+Release 1.0.1 is commit 4304971, and release 1.1 replaces it. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
 environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars, which fail
 any open item, in both workloads at both levels, and our own scripts beside it. Every run ended SIGNOFF PASS, each
 of our own scripts passed, and the slowest constraint audit took 178 minutes, 49% of its 360-minute
@@ -42,71 +55,81 @@ endpoints; no constraint shortens that without weakening one (`runs/top-audit-ti
 
 ## Targets and results
 
-Each figure comes from the release 1.0.1 run named in its row, and equals release 1.0's. A figure named by a make
-target comes from that target in the same run (`make signoff` runs our own scripts beside the sign-off command); the
-IR maps come from the release 1.0 run (t7, t8, p15, p16), whose layouts the 1.0.1 run repeats.
+The 1.0 column comes from the release 1.0.1 run, whose figures equal release 1.0's; the 1.1 column from the release
+1.1 run (t11, t12, p19, p20) named in its row. A figure named by a make target comes from that target in the same run
+(`make signoff` runs our own scripts beside the sign-off command); the IR maps of 1.0 come from the release 1.0 run.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t9, t10) |
-| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p17, p18) |
-| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | `lrn_tile-func` (t9) |
-| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | `lrn_tile-func` (t9) |
-| Setup and hold, top, func, shift and capture at SS and FF | slack >= 0 | setup +42.6 ps (shift SS; func and capture +56.3 ps), hold +5.0 ps (63 of 63 items) | `lrn_top-func` (p17) |
-| Flat setup / hold across both levels | slack >= 0 | func and capture +47.5 ps (SS) / +5.2 ps (FF); shift +58.0 / +5.5 ps | `make check-flat` |
-| Clock skew across the hierarchy, flat | <= 100 ps | 34.8 ps (SS) | `make check-flat` |
-| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | bench in `lrn_top-func` (p17) |
-| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | bench in `lrn_top-func` (p17) |
-| Static IR drop, tile share, func workload | <= 0.4% | 0.327% | `lrn_tile-func` (t9) |
-| Static IR drop, tile share, shift workload | <= 0.4% | 0.074% | `lrn_tile-shift` (t10) |
-| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | `lrn_top-func` (p17) |
-| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS), tiles at their shift power | `lrn_top-shift` (p18) |
-| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | `make ir-maps` on t7, t8, p15, p16 (release 1.0) |
-| Power | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | p17, p18 (t9, t10) |
-| SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 14.1%) | `make check-vt` |
-| Hold buffers, share of cell area | < 8% | 5.19% of the design (tile 4.93%, top 6.17%) | `make check-hold` |
-| Chain simulation with the stagger, whole patterns, hand-off chain files | pass | tile 4 of 4 chains in both phases, top 40 of 40 | `make chain-sim-tile chain-sim-top` |
-| Four-state reset, control outputs known | pass | RTL and netlist pass | `make check-reset-x` |
-| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | `lrn_tile-func` (t9), top floorplan log |
-| Top outline | die <= 78,400 um2 | 439.452 x 178.200 um, 78,310.3 um2 | `lrn_top-func` (p17) |
-| Size after synthesis | - | 13,630 cells a tile, 27,479 at the top besides its tile instances | `lrn_tile-func`, `lrn_top-func` |
-| Size as placed | - | 198,266 cells (8 tiles of 18,247 and a top of 52,290) | `make check-hold` |
-| Mutants (all / control), top | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | `lrn_top-func` (p17) |
-| Mutants (all / control), tile | 85% / 70% | 100% / 85% (30 of 30, 17 of 20) | `lrn_tile-func` (t9) |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | `lrn_top-func` (p17) |
+| Target | Required | Release 1.0 | Release 1.1 | Run (1.1) |
+|---|---|---|---|---|
+| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t11, t12) |
+| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p19, p20) |
+| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | the same (tile unchanged) | `lrn_tile-func` (t11) |
+| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | the same | `lrn_tile-func` (t11) |
+| Setup at SS, top, func and capture / shift | >= +28 ps (the block's margin) | +56.3 / +42.6 ps | +43.9 / +38.6 ps | `lrn_top-func` (p19) |
+| Hold at FF, top, every mode | >= +4.9 ps (the block's margin) | +5.0 ps | +5.4 ps | `lrn_top-func` (p19) |
+| Flat setup / hold across both levels | >= +28 ps / >= +4.9 ps | func and capture +47.5 / +5.2 ps; shift +58.0 / +5.5 ps | func +44.4 / +8.8 ps | `make check-flat` |
+| Clock skew across the hierarchy, flat | <= 100 ps | 34.8 ps (SS) | 31.7 ps (SS) | `make check-flat` |
+| Top's own placed cells | <= 46,000 | 52,290 | 43,126 | `lrn_top-func` (p19) |
+| Top's buffers: setup repair, slew, hold, port, clock | - | 13,636, 70, 6,079, 4,899, 334 | 5,452, 2,735, 2,056, 4,927, 317 | `make buffer-groups` |
+| Top's own power, func workload | <= 22.1 mW (10% below 1.0) | 24.6 mW | 23.4 mW, 5.1% below: missed | p19 less 8 x t11 |
+| Top's own power, shift workload | - | 4.55 mW | 4.29 mW | p20 less 8 x t12 |
+| Power, whole block | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | func 95.3 mW, shift 17.5 mW (tile the same) | p19, p20 (t11, t12) |
+| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | 5 | bench in `lrn_top-func` (p19) |
+| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | 100.00% | bench in `lrn_top-func` (p19) |
+| Static IR drop, tile share, func / shift workload | <= 0.4% | 0.327% / 0.074% | the same | `lrn_tile-func`, `lrn_tile-shift` (t11, t12) |
+| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | `lrn_top-func` (p19) |
+| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | `lrn_top-shift` (p20) |
+| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | not rerun | `make ir-maps` (release 1.0) |
+| SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 14.1%) | 2.7% of the design (tile 0.6%, top 9.6%) | `make check-vt` |
+| Hold buffers, share of cell area | < 8% | 5.19% of the design (tile 4.93%, top 6.17%) | 4.44% of the design (tile 4.93%, top 2.35%) | `make check-hold` |
+| Chain simulation with the stagger, whole patterns, hand-off chain files | pass | tile 4 of 4 chains in both phases, top 40 of 40 | tile 4 of 4 chains in both phases, top 40 of 40 | `make chain-sim-tile chain-sim-top` |
+| Four-state reset, control outputs known | pass | RTL and netlist pass | RTL and netlist pass | `make check-reset-x` |
+| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | the same | `lrn_tile-func` (t11) |
+| Top outline | die <= 78,400 um2 | 439.452 x 178.200 um, 78,310.3 um2 | the same | `lrn_top-func` (p19) |
+| Size after synthesis | - | 13,630 cells a tile, 27,479 at the top besides its tile instances | the same | `lrn_tile-func`, `lrn_top-func` |
+| Size as placed | - | 198,266 cells (8 tiles of 18,247 and a top of 52,290) | 189,102 cells (8 tiles of 18,247 and a top of 43,126) | `make check-hold` |
+| Mutants (all / control), top | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | `lrn_top-func` (p19) |
+| Mutants (all / control), tile | 85% / 70% | 100% / 85% (30 of 30, 17 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | `lrn_tile-func` (t11) |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | `lrn_top-func` (p19) |
 
 ## Status
 
 RTL is frozen at commit 695cf58. Later changes were to the bench, constraints, flow and documents.
 
 Closed:
-- Release 1.0.1 (4304971) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
+- Release 1.1 (e674664) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
   workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
   constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
   simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
   share and the hold-buffer area).
-- Every audit has headroom: the slowest took 49% of its time-out in the 1.0.1 release run, and
-  `make signoff` prints each audit session's minutes and fails past two thirds (`runs/top-audit-time.rst`). Release
-  1.0 (abc4a43) had signed off in one clean run of two; the second timed out in the top's shift audit (above).
-- Both levels are built from the RTL to GDS, LEF, timing views and SDC per mode and corner, netlist and SPEF by
-  `make tile top`, and the release runs of 1.0 and 1.0.1 rebuilt the layouts of the earlier sign-off runs (p13, p14,
-  t5, t6) with the same figures.
-- The shift port budgets count from the extracted mean arrival of `scan_clk`'s falling edge, read after the drivers
-  and derates, and `scan_in[39]` is timed on `apb_clk` in func (`runs/top-signoff-3.rst`).
+- The top's buffers: 43,126 placed cells against 52,290 in 1.0, within the 46,000 aimed at. The placer adds no
+  buffers, estimates come from the kit's extraction rules, and hold repair pads only the ends under its margin.
+  `make buffer-groups` counts the groups and traces where each ends (`runs/top-buffer-recovery.rst`).
+- The flow's constraints match sign-off's. After the clock tree the layout is repaired and reported in sign-off's
+  own modes at SS and FF, each scan-port bound counts from its own corner's mean arrival, and `scan_in[39]` is timed
+  on `apb_clk` in func. The hold cells on the tiles' `scan_in` pins (215 in 1.0) are gone.
+- Slack given up: setup at SS fell from +56.3 to +43.9 ps in func and capture and from +42.6 to +38.6 ps in shift,
+  hold at FF went from +5.0 to +5.4 ps, flat setup from +47.5 to +44.4 ps. All stay above the block's margin of
+  +28 ps and +4.9 ps.
+- The tile's hand-off SDCs are written for each mode and corner from the timer once the parasitics are read, as the
+  top's are, and stand alone; the hand-off refuses an SDC that names a file outside it.
+- The testbench and the two workloads equal the locked copies (the lock check passes in every run).
+- Every audit has headroom, and `make signoff` prints each audit session's minutes and fails past two thirds
+  (`runs/top-audit-time.rst`).
 - The bench passes at both levels, with line and branch coverage at 100%. It catches 30 of 30 mutants at both
   levels, and 19 of 20 control mutants at the top and 17 of 20 in the tile (`runs/top-mutants.rst`,
   `runs/tile-mutants.rst`). The protocol models pass, and each counterexample is a bench case.
-- Hand-off: `make handoff` collects the views of both levels, the 40-chain definition file (`make handoff-chains`)
-  and the IR maps of both levels in both workloads at 1.25 times the power (`make ir-maps`, pictures in
-  `doc/images`), with a manifest that checks them against the release 1.0 runs. `doc/integration.rst` gives the test
-  protocol, the port budgets and the IR figures.
-- The clock tree was judged against the port budgets (`runs/top-tree-budgets.rst`). The hold padding at the port
-  inputs comes from the 5% clock derates between the budgets' reference register and the capturing registers,
-  which the timer does not credit back for a reference pin (3,009 misses at FF as built, 145 with the clock paths
-  without derates, 0 with ideal clocks). A balanced scoreboard branch would spare at most 105 ends, so the tree
-  stays.
 
 Open:
+- The top's own power in the func workload is 23.4 mW, 5.1% below 1.0's 24.6 mW, short of the 10% aimed at
+  (22.1 mW). The best trial reached 22.70 mW (7.7%) with 3.4 ps less setup margin in the flow. Registers' clock pins
+  and the clock tree take 14 of the 23 mW and no flow change reached them; a repeater that goes leaves its wire to
+  the gate before it, so cells fell by 17% and power by 5% (`runs/top-buffer-recovery.rst`, five trials with power).
+- The tile was left as in 1.0. The same two flow changes there cut its hold cells by 7% a copy but took 13 ps of its
+  flow setup, which its 28 ps margin rests on.
+- The router's timer and OpenROAD read the tile's written SDC differently on one output timed against a reference
+  register (`vec_data[560]`, setup +9.1 against +25.2 ps); this was seen and not explained.
+- `make handoff` was not run on the release 1.1 build; the hand-off under `build/handoff` is that of release 1.0.1 until it is rerun. The release run's folder was lost with its machine before its IR figures and the full audit-minutes table were taken down (`runs/release-1.1.rst`).
 - One control mutant of the top's draw survives (91 in `rtl/top_regs.sv`). It lets the core recover one `apb_clk`
   cycle sooner after a core reset, which no port can tell from the design and every stated bound allows
   (`runs/top-mutants.rst`).
@@ -114,12 +137,8 @@ Open:
   removes the synchronous reset of one control register (R2's valid, R3's valid, the queue's ready). The shortest
   core reset still covers two edges, and the register is flushed at the second, so no port of the top can see
   them, though the tile's unit bench fails on each at the tile's own pins. A bench case with resets shorter than a
-  cycle and across one edge, added after the release (75ca40d), passes on the design and on all three
+  cycle and across one edge, added after release 1.0 (75ca40d), passes on the design and on all three
   (`runs/tile-mutants.rst`).
-- The flow's own shift budgets still count hold from the ideal edge on the scan inputs, its output minimum is
-  weaker than sign-off's, and in func it still times `scan_in[39]` on `core_clk`. Carrying sign-off's form into the
-  flow made the scan outputs miss both shift hold and func setup on a rebuild, and was reverted
-  (`runs/top-signoff-3.rst`). Sign-off's stricter output minimum is met without repair (p16).
 
 ## Using the repository
 
@@ -129,9 +148,9 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
-top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes script on
-its two bad inputs. A clean checkout took 25 minutes on this machine, with an empty environment, at commit 895f91b,
-beside the release 1.0.1 run. CI builds no tile views, so its early
+top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes and
+buffer-group scripts on their two bad inputs each. A clean checkout took 12 minutes on this machine, with an empty
+environment, at commit b98c9f3, beside sign-off runs (8 steps passed). CI builds no tile views, so its early
 synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
@@ -144,6 +163,7 @@ again with the views and, the netlist being the same, keeps the layout stages.
 | `make ir-maps`, `make ir-map-pictures` | static IR maps of both levels and workloads at 1.25 times the power, and their pictures in `doc/images` |
 | `make audit-minutes` | each sign-off run's constraint audit sessions with their minutes against the time-out; `make signoff` prints it at its end, and `audit-minutes-cases` gives it two bad inputs, each of which must fail |
 | `make own-checks` | flat timing and skew, four-state reset, SLVT share, hold-buffer area |
+| `make buffer-groups` | the setup-repair, slew, hold, port and clock buffers of both levels by instance name, with where each group ends; `buffer-groups-cases` gives it a netlist without hold names and one without repair names, each of which must fail |
 | `make check-cases` | each own check on its bad input under `tests/cases`, where it must fail; `handoff-chains-cases`, `ir-maps-cases` and `handoff-cases` do the same for the hand-off |
 | `make chain-sim-tile chain-sim-top` | chain simulation over whole patterns on the final netlists; `make chain-sim-cases` runs it on 9 bad inputs, each of which must fail |
 | `make unit` | clock selector, register block and tile unit benches, each with its deliberate-bug variant |
