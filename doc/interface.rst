@@ -241,6 +241,7 @@ Rules:
   out of reset. It does not depend on ``ld_valid`` or on ``CTRL.ENABLE``.
 * The issuer must not have two loads to one destination in flight (see the
   error cases).
+* The issuer may raise or drop ``ld_valid`` in any cycle.
 * A load with an empty ``ld_mask`` is complete at allocation.
 
 Lane write
@@ -503,7 +504,8 @@ Counters are 32 bits wide and wrap. Unused bits read 0 and ignore writes.
      - A lane written outside its load's ``ld_mask``, or written again.
    * - 4
      - DEST_BUSY
-     - An allocation whose ``ld_dest`` equals that of a load in flight.
+     - An allocation whose ``ld_dest`` equals that of a load in flight. A
+       load that retires at the allocation's edge counts as in flight.
 
 ``CTRL.ENABLE`` drives every tile's ``cfg_enable`` through its core copy.
 ``CTRL.IRQ_EN[b]`` enables ``ERR`` bit ``b`` onto ``irq``. ``irq`` is the OR
@@ -548,8 +550,9 @@ start again.
      - 12 ``apb_clk`` + 8 ``core_clk`` cycles
    * - A change of an ERR bit or of IRQ_EN, to ``irq``
      - 4 ``apb_clk`` cycles
-   * - The edge of a counted event, or of the transfer, drop, lane write or
-       allocation that raises an ERR bit, to the counter or bit changing
+   * - The edge of a counted event, or of the R3 load of a misaligned row,
+       drop, lane write or allocation that raises an ERR bit, to the counter
+       or bit changing
      - 4 ``core_clk`` cycles
 
 A read of a core register also returns a value of a minimum age. The core
@@ -630,7 +633,9 @@ Core reset alone (``rst_n`` low, asserted at any time):
 * ID and CTRL keep their values, and a CTRL write still completes normally.
 * An access to a core register while the APB domain sees the core in reset
   completes at once with ``pslverr`` 1 and read data 0. An access that is
-  waiting when the core enters reset completes with ``pslverr`` 1.
+  waiting when the core enters reset completes with ``pslverr`` 1, unless the
+  core answered it before the reset, in which case it completes normally with
+  that answer.
 * ``irq`` falls once the cleared ERR bits reach the APB domain.
 
 APB reset alone (``apb_rst_n`` low):
@@ -654,9 +659,10 @@ First cycle after a reset ends:
 * ``STALLS[i]`` counts from the cycle that starts at the edge at which tile
   ``i``'s synchronizer releases. A bank that holds its row through the
   release is counted from that cycle on, for as long as its ready stays 0.
-* Seen from APB, core-register accesses still answer with ``pslverr`` 1
-  until the core has taken a fresh copy of CTRL and the APB domain has seen
-  it (bound above).
+* After a core reset, core-register accesses seen from APB still answer
+  with ``pslverr`` 1 until the core has taken a fresh copy of CTRL and the
+  APB domain has seen it (bound above). An APB reset alone leaves their
+  answers normal.
 * On APB, an access may start in the first ``apb_clk`` cycle after
   ``apb_rst_n`` rises. Its access phase waits with ``pready`` 0 until the
   APB domain leaves reset, and then completes as usual.
@@ -884,6 +890,9 @@ order:
      - 1 each
      - Registered one-cycle pulses: a row taken, a cycle with
        ``bank_valid`` 1 and ``bank_ready`` 0 out of reset, a misaligned row.
+       Each is 1 in the cycle that starts at its event's edge: the edge that
+       takes the row, the edge that ends the stalled cycle, and the edge at
+       which R3 loads the misaligned row.
    * - ``test_mode``, ``scan_en``, ``test_rst_n``
      - in
      - 1 each
