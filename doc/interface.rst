@@ -653,7 +653,8 @@ First cycle after a reset ends:
   synchronizer releases, so the first load can be taken at the next edge,
   with tag 0.
 * ``bank<i>_ready`` rises once its tile's synchronizer has released and the
-  core copy of ENABLE has been sent again. A row offered in the first cycle
+  core copy of ENABLE has been sent again, with a value that CTRL holds at or
+  after the release of the core reset. A row offered in the first cycle
   with ready 1 is taken. Because ready also waits for ENABLE, a tile whose
   synchronizer releases one cycle before the top's never takes a row early.
 * ``STALLS[i]`` counts from the cycle that starts at the edge at which tile

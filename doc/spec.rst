@@ -230,7 +230,9 @@ APB copy of CTRL is the master. The core copy of ENABLE drives every tile's
 ``cfg_enable``. CTRL crosses to the core by a handshake with held data. The
 APB side sends it after every write and after its own reset, and keeps
 sending it while the core looks dead, so after a reset of either domain the
-two copies agree within the bound given in the interface document.
+two copies agree within the bound given in the interface document. A send
+that is out when the core leaves reset may hold a value that CTRL no longer
+has, so the core acknowledges it without taking it and takes the next one.
 
 ERR, STATUS and the counters live in the core domain. They are read and
 written by a request and acknowledge handshake with held data. A

@@ -88,6 +88,8 @@ module top_regs (
   logic        enable_req_core;
   logic        access_req_core;
   logic        enable_ack;
+  logic [1:0]  enable_filled;      // the request synchronizer holds samples taken after the release
+  logic        enable_armed;       // the request was seen low after the release
   logic        access_ack;
   logic        core_alive;         // out of reset and holding a value sent after it
   logic        enable_capture;
@@ -314,7 +316,21 @@ module top_regs (
   );
 
   // ENABLE CAPTURE
-  assign enable_capture = enable_req_core & ~enable_ack;
+  // A send that is out when the core leaves reset may hold a value that CTRL no longer has, so the core
+  // acknowledges it without taking it. It takes only a request that rises after it has seen the request
+  // low after the release. Once that handshake returns, the APB side sends CTRL again, because it still
+  // sees the core dead or has a write pending.
+  assign enable_capture = enable_req_core & ~enable_ack & enable_armed;
+
+  always_ff @(posedge core_clk_i) begin
+    if (!core_rst_n_i) begin
+      enable_filled <= 2'b00;
+      enable_armed <= 1'b0;
+    end else begin
+      enable_filled <= {enable_filled[0], 1'b1};
+      enable_armed <= enable_armed | (enable_filled[1] & ~enable_req_synced);
+    end
+  end
 
   always_ff @(posedge core_clk_i) begin
     if (!core_rst_n_i) begin

@@ -11,7 +11,8 @@ module top_regs_tb #(
   localparam longint APB_HALF = 5003;
   localparam longint CORE_PERIOD = 2 * CORE_HALF;
   localparam longint APB_PERIOD = 2 * APB_HALF;
-  localparam longint RESET_BOUND = 5 * APB_PERIOD + 4 * CORE_PERIOD;
+  // The interface's bound from the last CTRL write or the release of either reset synchronizer.
+  localparam longint RESET_BOUND = 8 * APB_PERIOD + 8 * CORE_PERIOD;
   localparam longint WRITE_BOUND = 8 * APB_PERIOD + 8 * CORE_PERIOD;
   localparam int WAIT_LIMIT = 40;
 
@@ -487,6 +488,61 @@ module top_regs_tb #(
     apb_read_check(ADDR_STATUS, {23'd0, 1'b1, 3'd0, inflight}, "STATUS after APB reset");
   endtask
 
+  // A CTRL write during a core reset must be the value that the core takes after the release, whatever
+  // send was out when the reset came. kind 0: the APB domain leaves reset first and its first send is
+  // out; kind 1: a configuring send starts while the core is in reset; kind 2: the send of a CTRL write
+  // is out but not taken when the reset comes. CTRL is written 0 during the reset, the release comes
+  // well past that write's bound, and the core copy must stay 0 from the release on.
+  bit stay_disabled = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (stay_disabled && cfg_enable !== 1'b0) begin
+      check(1'b0, "core copy of ENABLE is 1 after a core reset during which CTRL was written 0");
+      stay_disabled = 1'b0;
+    end
+  end
+
+  task automatic no_stale_enable_after_core_reset(input int kind);
+    case (kind)
+      0: begin
+        core_pin_n = 1'b0;
+        apb_pin_n = 1'b0;
+        wait_apb(4);
+        apb_pin_n = 1'b1;
+        @(posedge apb_rst_n);
+        wait_apb($urandom_range(3, 30));
+      end
+      1: begin
+        apb_write_check(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+        wait_apb(12);
+        core_pin_n = 1'b0;
+        wait_apb($urandom_range(5, 30));
+      end
+      default: begin
+        apb_write_check(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+        wait_apb(12);
+        // The transfer returns just after its completing edge; the send starts at the next APB edge.
+        apb_write_check(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+        #($urandom_range(1000, 8000));
+        core_pin_n = 1'b0;
+        wait_apb($urandom_range(2, 10));
+      end
+    endcase
+    apb_write_check(ADDR_CTRL, 32'h0, 1'b0, "CTRL during core reset");
+    #($urandom_range(100000, 400000));
+    stay_disabled = 1'b1;
+    core_pin_n = 1'b1;
+    wait_core_ready();
+    wait_apb(20);
+    stay_disabled = 1'b0;
+    check(cfg_enable === 1'b0,
+          $sformatf("case %0d: core copy %b after CTRL was written 0 during the core reset", kind, cfg_enable));
+    apb_read_check(ADDR_STATUS, {23'd0, 1'b0, 3'd0, inflight}, "STATUS after CTRL written 0 in core reset");
+    apb_write_check(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+    wait_apb(10);
+    check(cfg_enable === 1'b1, $sformatf("case %0d: core copy did not follow ENABLE 1", kind));
+  endtask
+
   // SEQUENCE
   logic [31:0] value;
   bit          error;
@@ -684,6 +740,13 @@ module top_regs_tb #(
     traffic = 1'b0;
     wait_core(4);
     check_counters("after resets of one domain");
+
+    // CTRL written 0 during a core reset, with each kind of send out
+    for (int round = 0; round < 4; round++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        no_stale_enable_after_core_reset(kind);
+      end
+    end
 
     // test mode holds the request idle
     test_mode = 1'b1;
