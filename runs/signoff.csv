@@ -31,31 +31,31 @@ lrn_tile-shift,timed_endpoints,31430
 lrn_tile-shift,wire_length_um,125128
 lrn_top-func,bench_latency_cycles,5
 lrn_top-func,bench_wavefront_rate_pct,100
-lrn_top-func,cell_area_um2,5741.5
+lrn_top-func,cell_area_um2,5604.33
 lrn_top-func,core_area_um2,78073
 lrn_top-func,die_area_um2,78310.3
 lrn_top-func,excepted_endpoints,3959
 lrn_top-func,exceptions,22
-lrn_top-func,hold_slack_ns,0.005355
+lrn_top-func,hold_slack_ns,0.006772
 lrn_top-func,max_delays_ns,6
 lrn_top-func,period_ns,1
 lrn_top-func,power_mw,95.2758
-lrn_top-func,setup_slack_ns,0.038564
-lrn_top-func,synth_cells,27479
+lrn_top-func,setup_slack_ns,0.039657
+lrn_top-func,synth_cells,27501
 lrn_top-func,timed_endpoints,61772
-lrn_top-func,wire_length_um,851439
+lrn_top-func,wire_length_um,850810
 lrn_top-shift,bench_latency_cycles,5
 lrn_top-shift,bench_wavefront_rate_pct,100
-lrn_top-shift,cell_area_um2,5741.5
+lrn_top-shift,cell_area_um2,5604.33
 lrn_top-shift,core_area_um2,78073
 lrn_top-shift,die_area_um2,78310.3
 lrn_top-shift,excepted_endpoints,3959
 lrn_top-shift,exceptions,22
-lrn_top-shift,hold_slack_ns,0.005355
+lrn_top-shift,hold_slack_ns,0.006772
 lrn_top-shift,max_delays_ns,6
 lrn_top-shift,period_ns,1
 lrn_top-shift,power_mw,17.5425
-lrn_top-shift,setup_slack_ns,0.038564
-lrn_top-shift,synth_cells,27479
+lrn_top-shift,setup_slack_ns,0.039657
+lrn_top-shift,synth_cells,27501
 lrn_top-shift,timed_endpoints,61772
-lrn_top-shift,wire_length_um,851439
+lrn_top-shift,wire_length_um,850810
