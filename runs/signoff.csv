@@ -39,7 +39,7 @@ lrn_top-func,exceptions,22
 lrn_top-func,hold_slack_ns,0.006772
 lrn_top-func,max_delays_ns,6
 lrn_top-func,period_ns,1
-lrn_top-func,power_mw,95.2758
+lrn_top-func,power_mw,94.847
 lrn_top-func,setup_slack_ns,0.039657
 lrn_top-func,synth_cells,27501
 lrn_top-func,timed_endpoints,61772
@@ -54,7 +54,7 @@ lrn_top-shift,exceptions,22
 lrn_top-shift,hold_slack_ns,0.006772
 lrn_top-shift,max_delays_ns,6
 lrn_top-shift,period_ns,1
-lrn_top-shift,power_mw,17.5425
+lrn_top-shift,power_mw,17.1995
 lrn_top-shift,setup_slack_ns,0.039657
 lrn_top-shift,synth_cells,27501
 lrn_top-shift,timed_endpoints,61772
