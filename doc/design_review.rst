@@ -13,8 +13,11 @@ values, not results of runs. A fault is serious where it breaks function or
 a target outright, and moderate where it breaks a check or holds only in a
 narrower case. A row is closed once the run that covers it passed. The
 status names that run, and the runs themselves are recorded in ``runs/``.
-The release runs are p15 and p16 (``lrn_top``) and t7 and t8 (``lrn_tile``),
-with the own scripts that ``make signoff`` runs beside them.
+Release 1.0's runs are p15 and p16 (``lrn_top``) and t7 and t8 (``lrn_tile``),
+with the own scripts that ``make signoff`` runs beside them, and the figures
+in the rows are theirs. The checks that close each row passed again in the
+release 1.2 runs (p21, p22, t13 and t14, with the own scripts beside them)
+and, for the unit benches, in CI at 282b406.
 
 .. list-table::
    :header-rows: 1

@@ -199,7 +199,7 @@ arrival, which the Liberty view of ``lrn_top`` carries as the clock's
 insertion delay. In func and capture the SDC takes a reference register
 near the mean of ``core_clk`` or ``apb_clk``. In shift every register of the
 top takes the falling edge of ``scan_clk`` inverted, so the SDC measures that
-edge's mean arrival in each corner (428.4 ps at SS in ``lrn_top-shift``, p16) and
+edge's mean arrival in each corner (379.1 ps at SS in release 1.2's ``lrn_top-shift``) and
 adds it to the inputs and takes it off the outputs.
 
 .. list-table::
@@ -488,8 +488,8 @@ Static IR drop
 --------------
 
 The IR maps come from the sign-off runs ``lrn_tile-func``, ``lrn_tile-shift``,
-``lrn_top-func`` and ``lrn_top-shift``, each named after its level and
-workload. The func workload is the conflict-free stream of full wavefronts
+``lrn_top-func`` and ``lrn_top-shift`` of release 1.2, each named after its
+level and workload. The func workload is the conflict-free stream of full wavefronts
 with random data, and the shift workload is continuous shift of random
 patterns. Each run solves the static drop of both rails with its own power per
 instance, its sheet resistances (M8 and M9 included) and its feed points. These
@@ -551,34 +551,34 @@ The percentages are of the typical supply of 0.70 V.
    * - ``lrn_top``
      - func
      - VDD
-     - 10.470
-     - 1.496
+     - 10.476
+     - 1.497
      - 364.176, 147.603 (``u_tile7``)
-     - 1.780
+     - 1.685
      - ``lrn_top-func``
    * - ``lrn_top``
      - func
      - VSS
-     - 12.023
-     - 1.718
-     - 380.052, 107.730
-     - 3.113
+     - 13.984
+     - 1.998
+     - 365.256, 115.290
+     - 2.890
      - ``lrn_top-func``
    * - ``lrn_top``
      - shift
      - VDD
-     - 1.927
+     - 1.926
      - 0.275
      - 164.592, 147.603 (``u_tile5``)
-     - 0.330
+     - 0.294
      - ``lrn_top-shift``
    * - ``lrn_top``
      - shift
      - VSS
-     - 2.123
-     - 0.303
-     - 390.204, 112.590
-     - 0.597
+     - 2.311
+     - 0.330
+     - 378.378, 115.290
+     - 0.524
      - ``lrn_top-shift``
 
 A tile's current reaches the top's grid at a single node, so a tile's own
@@ -598,30 +598,31 @@ drops of each rail, which is pessimistic because they lie at different places.
    * - func
      - VDD
      - 0.408
-     - 1.496
-     - 1.904
+     - 1.497
+     - 1.905
      - 3.0
    * - func
      - VSS
      - 0.325
-     - 1.718
-     - 2.042
+     - 1.998
+     - 2.322
      - 3.0
    * - shift
      - VDD
      - 0.092
      - 0.275
-     - 0.368
+     - 0.367
      - 3.0
    * - shift
      - VSS
      - 0.050
-     - 0.303
-     - 0.353
+     - 0.330
+     - 0.380
      - 3.0
 
 Both workloads are within the limit at both levels. The func workload sets
-the margin, with 0.96% left on VSS. The tile in func uses 0.408% of its 0.5%
+the margin, with 0.68% left on VSS, where the top uses 1.998% of its 2.5%
+share. The tile in func uses 0.408% of its 0.5%
 share on VDD, near the top edge of its core, where the cells lie above the
 last VDD stripe on M6 (y = 50.4 to 50.7 um). The top's worst VDD node in
 both workloads is a tile's node in the north row, and its worst VSS drop
@@ -633,11 +634,11 @@ Notes on the maps:
   and 2 um at the top. Grey bins hold no node of that level, which at the
   top means the tiles, whose own grids are in the tile maps. The dot in each
   tile outline is the node where that tile's current enters the top's grid.
-* In ``lrn_top-func`` two VSS nodes share the worst voltage, 0.16 um apart.
-  The map marks the first in the file (a filler at 380.052, 107.730), and
-  sign-off names the other, ``clkbuf_leaf_157__10489_`` at 380.214, 107.730.
+* In ``lrn_top-func`` several VSS nodes on the row at y = 115.290 share the
+  worst voltage to the file's 1 uV. The map marks the first in the file (a
+  filler at 365.256), and sign-off names ``load_slew34566`` at 365.769.
 * At the run's own power the worst drops equal sign-off's ir items
-  (for example 8.376 mV on VDD and 9.618 mV on VSS in ``lrn_top-func``).
+  (for example 8.381 mV on VDD and 11.187 mV on VSS in ``lrn_top-func``).
 
 ``make ir-maps`` writes the maps to ``build/ir_maps``. For each level,
 workload and rail it writes the grid as CSV, a picture and a short summary,
@@ -680,9 +681,10 @@ No view is committed. ``make tile top`` builds the layouts and their
 views, ``make signoff`` judges them, and ``make handoff`` collects them with
 the chain files and IR maps. The README says which runs signed off which
 layout and what stays open. The figures that the chip needs most are the
-insertion of ``core_clk`` (the top's own registers at a mean of 322 ps
-from the port at SS in ``make check-flat``, and the tiles' registers at
-313.8 to 337.1 ps, of which 100 to 130 ps lie inside a tile by its view), the
+insertion of ``core_clk`` (the top's own registers at a mean of 335.1 ps
+from the port at SS in release 1.2's ``make check-flat``, and the tiles'
+registers at 327.6 to 346.8 ps, of which 100 to 130 ps lie inside a tile by
+its view), the
 chain lengths (1,006 or 1,007 flops a tile chain, 1,029 or 1,030 on the
 top's core chains and 72 on the APB chain), and the block's power in both
 workloads with the IR figures above.

@@ -8,9 +8,11 @@ tracks that it holds back). Area is the standard-cell area of the level
 (the top's without the tiles) unless marked. A record (``.rst`` in this
 folder) gives the cause and the fix where a run decided something.
 
-RTL freeze is at commit 695cf58. Every run below from t3 and p7 on is of that
-RTL, and a later RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze is at commit 282b406, the register block's mend of ENABLE after a
+core reset, which a failing unit-bench case asked for (``release-1.2``). The
+runs t13, t14, p21 and p22 are of that RTL; every run from t3 and p7 to them is
+of the RTL frozen at 695cf58. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Five records have no row, because their runs reached no layout stage of
 their own, and one keeps its own table. ``top-ir-floorplan`` is the grid analysis at floorplan
@@ -23,8 +25,8 @@ timer's query cost behind the constraint audit's time (``make query-time`` on
 the layout of p15). ``top-buffer-recovery`` keeps its trials of the top's
 flow (E1 to E10, each run to the ECO and judged by the flow's timer, power
 and some by sign-off with ``--only``) in a table of its own. The release runs
-of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1`` and
-``release-1.1``.
+of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1``,
+``release-1.1`` and ``release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +406,53 @@ of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1`` and
      - 5,742
      - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p19.
        17.5 mW (top's own 4.29 mW)
+   * - t13
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS under the release bars
+       (``release-1.2``), built from a clean checkout at cef8337. The tile's
+       RTL and flow of 1.1, every recorded figure equal to t11's; 8.99 mW,
+       IR 0.327%
+   * - t14
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t13.
+       1.66 mW, IR 0.074%
+   * - p21
+     - top
+     - sign-off (release)
+     - +39.7
+     - 0
+     - +6.8
+     - 6 (0 short)
+     - 0
+     - 5,604
+     - ``lrn_top-func`` SIGNOFF PASS under the release bars
+       (``release-1.2``), built from a clean checkout at cef8337 with the
+       register block's mend (RTL 282b406), laid out again by the committed
+       flow. 41,414 placed cells, 94.85 mW (top's own 22.93 mW), IR 1.20%
+       (VDD) and 1.60% (VSS); slowest audit of the release 64 min, 18% of
+       its time-out
+   * - p22
+     - top
+     - sign-off (release)
+     - +39.7
+     - 0
+     - +6.8
+     - 6 (0 short)
+     - 0
+     - 5,604
+     - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p21.
+       17.20 mW (top's own 3.94 mW), IR 0.22% and 0.26%

@@ -1,37 +1,51 @@
 # L1 load-return network
 
 The load-return network of a GPU shader core takes the rows that the core's eight L1 data banks return, places each
-row's words into a 32-lane vector with byte alignment and sign extension, merges the eight banks' vectors lane by lane,
-and writes completed lanes to the register file while an in-order scoreboard tracks 16 loads. It is built in ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C) as a return tile `lrn_tile`, hardened once and placed eight times, and a top `lrn_top`
-with the merge, the scoreboard, an APB slave and the clock and test control. Scan shifts with staggered clocks: odd
-tiles on the rising edge of `scan_clk`, even tiles and the top on the falling edge.
+row's words into a 32-lane vector with byte alignment and sign extension, merges the eight banks' vectors lane by
+lane, and writes completed lanes to the register file while an in-order scoreboard tracks 16 loads. It is built in
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a return tile `lrn_tile`, hardened once and placed eight times, and a top
+`lrn_top` with the merge, the scoreboard, an APB slave and the clock and test control. Scan shifts with staggered
+clocks: odd tiles on the rising edge of `scan_clk`, even tiles and the top on the falling edge.
 
 ![lrn_top layout](doc/images/lrn_top_layout.png)
 
+## Release 1.2
+
+Release 1.2 is commit cef8337. It mends a defect of the register block: a CTRL write made while the core was in reset
+did not reach the core at the release, because the send that was out across the reset delivered the value from before
+the write, and with CTRL written 0 every `bank<i>_ready` was 1 for about 60 cycles. After a core reset the core now
+takes only a value that CTRL holds at or after the release (RTL freeze at 282b406, with a unit-bench case that fails
+before the mend), and the top was laid out again by the committed flow. The tile, the bench, the workloads, the
+constraints and the flow are those of 1.1. One `make signoff RELEASE=1` from a clean checkout of that commit, with an
+empty environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars in both
+workloads at both levels, with our own scripts beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of
+our own scripts passed, and the slowest constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16
+min in all. The commits after cef8337 change records and documents only. The 1.2 column of the table below comes from that run
+unless the row says otherwise (`runs/release-1.2.rst`).
+
 ## Release 1.1
 
-Release 1.1 is commit e674664. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
-environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars in both
-workloads at both levels, with our own scripts beside it. Every run ended SIGNOFF PASS (t11, t12, p19, p20), each of
-our own scripts passed, and the slowest constraint audit took 136 minutes, 38% of its 360-minute time-out, in
-4 h 39 min in all (`runs/release-1.1.rst`). Against 1.0.1 the top's flow adds no buffers in placement, takes its
-estimates from the kit's extraction rules, pads only hold ends under its margin, and after the clock tree repairs and
-reports in sign-off's own modes at SS and FF; the top's placed cells fell from 52,290 to 43,126 (target 46,000 met)
-and its own func power from 24.6 to 23.4 mW, 5.1% (target 10%, missed; `runs/top-buffer-recovery.rst`). The RTL,
-the bench and the workloads are unchanged. The commits after e674664 change records and documents only. Figures in
-the table below come from that run unless the row says otherwise.
+Release 1.1 is commit e674664, and release 1.2 replaces it. One `make signoff RELEASE=1` from a clean checkout of that
+commit, with an empty environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the
+release bars in both workloads at both levels, with our own scripts beside it. Every run ended SIGNOFF PASS (t11, t12,
+p19, p20), each of our own scripts passed, and the slowest constraint audit took 136 minutes, 38% of its 360-minute
+time-out, in 4 h 39 min in all (`runs/release-1.1.rst`). Against 1.0.1 the top's flow adds no buffers in placement,
+takes its estimates from the kit's extraction rules, pads only hold ends under its margin, and after the clock tree
+repairs and reports in sign-off's own modes at SS and FF; the top's placed cells fell from 52,290 to 43,126 (target
+46,000 met) and its own func power from 24.6 to 23.4 mW, 5.1% (target 10%, missed; `runs/top-buffer-recovery.rst`).
+The RTL, the bench and the workloads are unchanged. The commits after e674664 change records and documents only.
+The 1.1 column of the table below comes from that run unless the row says otherwise.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 4304971, and release 1.1 replaces it. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty
-environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars, which fail
-any open item, in both workloads at both levels, and our own scripts beside it. Every run ended SIGNOFF PASS, each
-of our own scripts passed, and the slowest constraint audit took 178 minutes, 49% of its 360-minute
-time-out, in 5 h 0 min in all (`runs/release-1.0.1.rst`). The runs are `lrn_tile-func` and `lrn_tile-shift` (t9, t10)
-and `lrn_top-func` and `lrn_top-shift` (p17, p18). It is the design, constraints and flow of release 1.0 with the
-top's time-out raised from 180 to 360 minutes (`patience = 6`) and `make signoff` printing each audit session's
-minutes; every figure equals release 1.0's. The commits after 4304971 change records and documents and add
+Release 1.0.1 is commit 4304971, and release 1.1 replaces it. One `make signoff RELEASE=1` from a clean checkout of
+that commit, with an empty environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the
+release bars, which fail any open item, in both workloads at both levels, and our own scripts beside it. Every run
+ended SIGNOFF PASS, each of our own scripts passed, and the slowest constraint audit took 178 minutes, 49% of its
+360-minute time-out, in 5 h 0 min in all (`runs/release-1.0.1.rst`). The runs are `lrn_tile-func` and `lrn_tile-shift`
+(t9, t10) and `lrn_top-func` and `lrn_top-shift` (p17, p18). It is the design, constraints and flow of release 1.0
+with the top's time-out raised from 180 to 360 minutes (`patience = 6`) and `make signoff` printing each audit
+session's minutes; every figure equals release 1.0's. The commits after 4304971 change records and documents and add
 `make query-time`, a measurement. The repository carries no tags: a release is named by its commit.
 
 ## Release 1.0
@@ -56,61 +70,79 @@ endpoints; no constraint shortens that without weakening one (`runs/top-audit-ti
 ## Targets and results
 
 The 1.0 column comes from the release 1.0.1 run, whose figures equal release 1.0's; the 1.1 column from the release
-1.1 run (t11, t12, p19, p20) named in its row. A figure named by a make target comes from that target in the same run
-(`make signoff` runs our own scripts beside the sign-off command); the IR maps of 1.0 come from the release 1.0 run.
+1.1 run (t11, t12, p19, p20); the 1.2 column from the release 1.2 run (t13, t14, p21, p22) named in its row. A figure
+named by a make target comes from that target in the same run (`make signoff` runs our own scripts beside the sign-off
+command); the IR maps of 1.0 come from the release 1.0 run.
 
-| Target | Required | Release 1.0 | Release 1.1 | Run (1.1) |
-|---|---|---|---|---|
-| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t11, t12) |
-| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p19, p20) |
-| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | the same (tile unchanged) | `lrn_tile-func` (t11) |
-| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | the same | `lrn_tile-func` (t11) |
-| Setup at SS, top, func and capture / shift | >= +28 ps (the block's margin) | +56.3 / +42.6 ps | +43.9 / +38.6 ps | `lrn_top-func` (p19) |
-| Hold at FF, top, every mode | >= +4.9 ps (the block's margin) | +5.0 ps | +5.4 ps | `lrn_top-func` (p19) |
-| Flat setup / hold across both levels | >= +28 ps / >= +4.9 ps | func and capture +47.5 / +5.2 ps; shift +58.0 / +5.5 ps | func +44.4 / +8.8 ps | `make check-flat` |
-| Clock skew across the hierarchy, flat | <= 100 ps | 34.8 ps (SS) | 31.7 ps (SS) | `make check-flat` |
-| Top's own placed cells | <= 46,000 | 52,290 | 43,126 | `lrn_top-func` (p19) |
-| Top's buffers: setup repair, slew, hold, port, clock | - | 13,636, 70, 6,079, 4,899, 334 | 5,452, 2,735, 2,056, 4,927, 317 | `make buffer-groups` |
-| Top's own power, func workload | <= 22.1 mW (10% below 1.0) | 24.6 mW | 23.4 mW, 5.1% below: missed | p19 less 8 x t11 |
-| Top's own power, shift workload | - | 4.55 mW | 4.29 mW | p20 less 8 x t12 |
-| Power, whole block | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | func 95.3 mW, shift 17.5 mW (tile the same) | p19, p20 (t11, t12) |
-| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | 5 | bench in `lrn_top-func` (p19) |
-| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | 100.00% | bench in `lrn_top-func` (p19) |
-| Static IR drop, tile share, func / shift workload | <= 0.4% | 0.327% / 0.074% | the same | `lrn_tile-func`, `lrn_tile-shift` (t11, t12) |
-| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | `lrn_top-func` (p19) |
-| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | `lrn_top-shift` (p20) |
-| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | not rerun | `make ir-maps` (release 1.0) |
-| SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 14.1%) | 2.7% of the design (tile 0.6%, top 9.6%) | `make check-vt` |
-| Hold buffers, share of cell area | < 8% | 5.19% of the design (tile 4.93%, top 6.17%) | 4.44% of the design (tile 4.93%, top 2.35%) | `make check-hold` |
-| Chain simulation with the stagger, whole patterns, hand-off chain files | pass | tile 4 of 4 chains in both phases, top 40 of 40 | tile 4 of 4 chains in both phases, top 40 of 40 | `make chain-sim-tile chain-sim-top` |
-| Four-state reset, control outputs known | pass | RTL and netlist pass | RTL and netlist pass | `make check-reset-x` |
-| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | the same | `lrn_tile-func` (t11) |
-| Top outline | die <= 78,400 um2 | 439.452 x 178.200 um, 78,310.3 um2 | the same | `lrn_top-func` (p19) |
-| Size after synthesis | - | 13,630 cells a tile, 27,479 at the top besides its tile instances | the same | `lrn_tile-func`, `lrn_top-func` |
-| Size as placed | - | 198,266 cells (8 tiles of 18,247 and a top of 52,290) | 189,102 cells (8 tiles of 18,247 and a top of 43,126) | `make check-hold` |
-| Mutants (all / control), top | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | `lrn_top-func` (p19) |
-| Mutants (all / control), tile | 85% / 70% | 100% / 85% (30 of 30, 17 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | `lrn_tile-func` (t11) |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | `lrn_top-func` (p19) |
+| Target | Required | Release 1.0 | Release 1.1 | Release 1.2 | Run (1.2) |
+|---|---|---|---|---|---|
+| Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t13, t14) |
+| Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p21, p22) |
+| Core clock, setup at SS with 5% OCV, tile | slack >= 0 | +28.0 ps (func and capture), +989 ps (shift) | the same (tile unchanged) | the same (tile unchanged) | `lrn_tile-func` (t13) |
+| Hold at FF, tile, every mode | slack >= 0 | +4.9 ps | the same | the same | `lrn_tile-func` (t13) |
+| Setup at SS, top, func and capture / shift | >= +28 ps (the block's margin) | +56.3 / +42.6 ps | +43.9 / +38.6 ps | +39.7 / +57.9 ps | `lrn_top-func` (p21) |
+| Hold at FF, top, every mode | >= +4.9 ps (the block's margin) | +5.0 ps | +5.4 ps | +6.8 ps | `lrn_top-func` (p21) |
+| Flat setup / hold across both levels | >= +28 ps / >= +4.9 ps | func and capture +47.5 / +5.2 ps; shift +58.0 / +5.5 ps | func +44.4 / +8.8 ps | func +33.3 / +8.8 ps | `make check-flat` |
+| Clock skew across the hierarchy, flat | <= 100 ps | 34.8 ps (SS) | 31.7 ps (SS) | 19.3 ps (SS) | `make check-flat` |
+| Top's own placed cells | <= 46,000 | 52,290 | 43,126 | 41,414 | `lrn_top-func` (p21) |
+| Top's buffers: setup repair, slew, hold, port, clock | - | 13,636, 70, 6,079, 4,899, 334 | 5,452, 2,735, 2,056, 4,927, 317 | 3,039, 2,787, 2,801, 4,927, 330 | `make buffer-groups` |
+| Top's own power, func workload | <= 22.1 mW (10% below 1.0) | 24.6 mW | 23.4 mW, 5.1% below: missed | 22.9 mW, 6.8% below: missed | p21 less 8 x t13 |
+| Top's own power, shift workload | - | 4.55 mW | 4.29 mW | 3.94 mW | p22 less 8 x t14 |
+| Power, whole block | - | func 96.5 mW, shift 17.8 mW (tile 8.99 and 1.66 mW) | func 95.3 mW, shift 17.5 mW (tile the same) | func 94.8 mW, shift 17.2 mW (tile the same) | p21, p22 (t13, t14) |
+| Latency, bank row to lane output, queue empty | <= 5 cycles | 5 | 5 | 5 | bench in `lrn_top-func` (p21) |
+| Wavefront rate, conflict-free stream | 100% (bar 99%) | 100.00% | 100.00% | 100.00% | bench in `lrn_top-func` (p21) |
+| Static IR drop, tile share, func / shift workload | <= 0.4% | 0.327% / 0.074% | the same | the same | `lrn_tile-func`, `lrn_tile-shift` (t13, t14) |
+| Static IR drop, top share, func workload | <= 2.0% | 1.20% (VDD), 1.37% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | 1.20% (VDD), 1.60% (VSS) | `lrn_top-func` (p21) |
+| Static IR drop, top share, shift workload | <= 2.0% | 0.22% (VDD), 0.24% (VSS) | PASS (within 2.0%); the figure was lost with the run's folder | 0.22% (VDD), 0.26% (VSS) | `lrn_top-shift` (p22) |
+| Static IR drop, tile and top added, at 1.25 times the power | <= 3% | func 1.90% (VDD), 2.04% (VSS); shift 0.37%, 0.35% | not rerun | func 1.91% (VDD), 2.32% (VSS); shift 0.37%, 0.38% | `make ir-maps` (release 1.2 build) |
+| SLVT share of cells | <= 35% | 4.2% of the design (tile 0.6%, top 14.1%) | 2.7% of the design (tile 0.6%, top 9.6%) | 2.2% of the design (tile 0.6%, top 7.9%) | `make check-vt` |
+| Hold buffers, share of cell area | < 8% | 5.19% of the design (tile 4.93%, top 6.17%) | 4.44% of the design (tile 4.93%, top 2.35%) | 4.66% of the design (tile 4.93%, top 3.45%) | `make check-hold` |
+| Chain simulation with the stagger, whole patterns, hand-off chain files | pass | tile 4 of 4 chains in both phases, top 40 of 40 | tile 4 of 4 chains in both phases, top 40 of 40 | tile 4 of 4 chains in both phases, top 40 of 40 | `make chain-sim-tile chain-sim-top` |
+| Four-state reset, control outputs known | pass | RTL and netlist pass | RTL and netlist pass | RTL and netlist pass | `make check-reset-x` |
+| Tile outline and utilization | 1.6:1, 54% at start, die <= 5,120 um2 | 87.70 x 54.81 um core (1.60:1), 54% at floorplan, 63.6% routed, die 5,119.1 um2 | the same | the same | `lrn_tile-func` (t13) |
+| Top outline | die <= 78,400 um2 | 439.452 x 178.200 um, 78,310.3 um2 | the same | the same | `lrn_top-func` (p21) |
+| Size after synthesis | - | 13,630 cells a tile, 27,479 at the top besides its tile instances | the same | 13,630 cells a tile, 27,501 at the top | `lrn_tile-func`, `lrn_top-func` |
+| Size as placed | - | 198,266 cells (8 tiles of 18,247 and a top of 52,290) | 189,102 cells (8 tiles of 18,247 and a top of 43,126) | 187,390 cells (8 tiles of 18,247 and a top of 41,414) | `lrn_tile-func`, `lrn_top-func` (t13, p21) |
+| Mutants (all / control), top | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | 100% / 95% (30 of 30, 19 of 20) | `lrn_top-func` (p21) |
+| Mutants (all / control), tile | 85% / 70% | 100% / 85% (30 of 30, 17 of 20) | PASS; the count was lost with the run's folder (RTL, bench and draw as in 1.0) | 100% / 85% (30 of 30, 17 of 20) | `lrn_tile-func` (t13) |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 100% / 100% | `lrn_top-func` (p21) |
 
 ## Status
 
-RTL is frozen at commit 695cf58. Later changes were to the bench, constraints, flow and documents.
+RTL is frozen at commit 282b406, the register block's mend of ENABLE after a core reset (before it, at 695cf58).
+Later changes were to records, documents and pictures.
 
 Closed:
-- Release 1.1 (e674664) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
+- ENABLE after a core reset (release 1.2). A send that is out when the core leaves reset is acknowledged without
+  being taken, so the core takes only a value that CTRL holds at or after the release, whether the send was a
+  configuring one or that of an earlier CTRL write. The register block's unit bench writes CTRL 0 during a core
+  reset with each kind of send out and checks that the core copy stays 0 from the release on; it fails 12 of 12
+  rounds on the RTL before the mend. No crossing was added, and the crossing check passes with the waivers it had.
+  The mend costs one handshake after a core reset: the unit bench's worst time from the release to agreeing copies
+  went from 40.5 to 65.5 ns, inside the interface's 8 `apb_clk` + 8 `core_clk` cycles (88 ns), which is now the
+  unit bench's deadline too (it had been a tighter 5 + 4 cycles). The top was laid out again by the committed flow,
+  not by an ECO, so no ECO script or metal patch stands for it (`runs/release-1.2.rst`).
+- The interface document states six outcomes that it had left silent or stated falsely, each where a reader looks
+  (e8e6074): DEST_BUSY at a retire edge, the cycle of the tile's event pulses, core-register answers after an APB
+  reset alone, an access answered before a core reset, the reference edge of ALIGN's bound, and withdrawing
+  `ld_valid`. The design already behaved so.
+- Release 1.2 (cef8337) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
   workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
   constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
   simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
   share and the hold-buffer area).
-- The top's buffers: 43,126 placed cells against 52,290 in 1.0, within the 46,000 aimed at. The placer adds no
-  buffers, estimates come from the kit's extraction rules, and hold repair pads only the ends under its margin.
-  `make buffer-groups` counts the groups and traces where each ends (`runs/top-buffer-recovery.rst`).
+- The top's buffers: 41,414 placed cells in 1.2 (43,126 in 1.1) against 52,290 in 1.0, within the 46,000 aimed at. The
+  placer adds no buffers, estimates come from the kit's extraction rules, and hold repair pads only the ends under its
+  margin. `make buffer-groups` counts the groups and traces where each ends (`runs/top-buffer-recovery.rst`).
+- `make handoff` ran on the release 1.2 build after its sign-off (65 files and their manifest), and the IR maps and
+  tables of `doc/integration.rst` come from the same runs.
 - The flow's constraints match sign-off's. After the clock tree the layout is repaired and reported in sign-off's
   own modes at SS and FF, each scan-port bound counts from its own corner's mean arrival, and `scan_in[39]` is timed
   on `apb_clk` in func. The hold cells on the tiles' `scan_in` pins (215 in 1.0) are gone.
-- Slack given up: setup at SS fell from +56.3 to +43.9 ps in func and capture and from +42.6 to +38.6 ps in shift,
-  hold at FF went from +5.0 to +5.4 ps, flat setup from +47.5 to +44.4 ps. All stay above the block's margin of
-  +28 ps and +4.9 ps.
+- Slack: in 1.1 setup at SS fell from 1.0's +56.3 to +43.9 ps in func and capture and from +42.6 to +38.6 ps in shift,
+  hold at FF went from +5.0 to +5.4 ps, flat setup from +47.5 to +44.4 ps. The layout of 1.2 reads +39.7 ps of setup
+  at SS in func and capture and +57.9 ps in shift, +6.8 ps of hold at FF and +33.3 ps of flat setup. All stay above
+  the block's margin of +28 ps and +4.9 ps.
 - The tile's hand-off SDCs are written for each mode and corner from the timer once the parasitics are read, as the
   top's are, and stand alone; the hand-off refuses an SDC that names a file outside it.
 - The testbench and the two workloads equal the locked copies (the lock check passes in every run).
@@ -121,15 +153,21 @@ Closed:
   `runs/tile-mutants.rst`). The protocol models pass, and each counterexample is a bench case.
 
 Open:
-- The top's own power in the func workload is 23.4 mW, 5.1% below 1.0's 24.6 mW, short of the 10% aimed at
-  (22.1 mW). The best trial reached 22.70 mW (7.7%) with 3.4 ps less setup margin in the flow. Registers' clock pins
-  and the clock tree take 14 of the 23 mW and no flow change reached them; a repeater that goes leaves its wire to
-  the gate before it, so cells fell by 17% and power by 5% (`runs/top-buffer-recovery.rst`, five trials with power).
+- The top's own power in the func workload is 22.9 mW in 1.2, 6.8% below 1.0's 24.6 mW, short of the 10% aimed at
+  (22.1 mW); in 1.1 it was 23.4 mW, 5.1% below. The best trial reached 22.70 mW (7.7%) with 3.4 ps less setup margin
+  in the flow. Registers' clock pins and the clock tree took 14 of 1.1's 23 mW and no flow change reached them; a
+  repeater that goes leaves its wire to the gate before it, so cells fell by 17% and power by 5%
+  (`runs/top-buffer-recovery.rst`, five trials with power).
+- The top's VSS drop in the func workload reads 1.60% at the run's power in 1.2, more than 1.0's 1.37% with less
+  power (94.8 against 96.5 mW); its worst node is on the cell row at y = 115.29 um near x = 365 um. It is within the
+  top's 2.0% share, and tile and top added read 2.32% of 3% at 1.25 times the power. The cause was not looked for.
 - The tile was left as in 1.0. The same two flow changes there cut its hold cells by 7% a copy but took 13 ps of its
   flow setup, which its 28 ps margin rests on.
 - The router's timer and OpenROAD read the tile's written SDC differently on one output timed against a reference
   register (`vec_data[560]`, setup +9.1 against +25.2 ps); this was seen and not explained.
-- `make handoff` was not run on the release 1.1 build; the hand-off under `build/handoff` is that of release 1.0.1 until it is rerun. The release run's folder was lost with its machine before its IR figures and the full audit-minutes table were taken down (`runs/release-1.1.rst`).
+- `make buffer-groups` counts the eight tile instances among the top's cells, in its total and its logic group,
+  though its line says "besides 8 block instances": it prints 41,422 cells and logic 27,538 where the top has
+  41,414 cells of its own (sign-off's count, in the table). The buffer groups are right. Not mended in this release.
 - One control mutant of the top's draw survives (91 in `rtl/top_regs.sv`). It lets the core recover one `apb_clk`
   cycle sooner after a core reset, which no port can tell from the design and every stated bound allows
   (`runs/top-mutants.rst`).
@@ -149,8 +187,9 @@ The test command, which CI runs from a clean checkout, is
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
 top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes and
-buffer-group scripts on their two bad inputs each. A clean checkout took 12 minutes on this machine, with an empty
-environment, at commit b98c9f3, beside sign-off runs (8 steps passed). CI builds no tile views, so its early
+buffer-group scripts on their two bad inputs each. A clean checkout took 21 minutes on this machine, with an empty
+environment, at commit 282b406, beside sign-off runs (8 steps passed); the commits after it change records, documents,
+pictures and `runs/signoff.csv`, which CI does not compare. CI builds no tile views, so its early
 synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
