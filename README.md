@@ -187,10 +187,9 @@ The test command, which CI runs from a clean checkout, is
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
 top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes and
-buffer-group scripts on their two bad inputs each. A clean checkout took 21 minutes on this machine, with an empty
-environment, at commit 282b406, beside sign-off runs (8 steps passed); the commits after it change records, documents,
-pictures and `runs/signoff.csv`, which CI does not compare. CI builds no tile views, so its early
-synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
+buffer-group scripts on their two bad inputs each. A clean checkout took 13 minutes on this machine, with an empty
+environment, at commit 6eb0fca, with nothing else running (8 steps passed); the commit after it changes this line
+only. CI builds no tile views, so its early synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
 | Target | What it does |
