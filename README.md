@@ -11,17 +11,15 @@ clocks: odd tiles on the rising edge of `scan_clk`, even tiles and the top on th
 
 ## Release 1.2
 
-Release 1.2 is commit cef8337. It mends a defect of the register block: a CTRL write made while the core was in reset
-did not reach the core at the release, because the send that was out across the reset delivered the value from before
-the write, and with CTRL written 0 every `bank<i>_ready` was 1 for about 60 cycles. After a core reset the core now
-takes only a value that CTRL holds at or after the release (RTL freeze at 282b406, with a unit-bench case that fails
-before the mend), and the top was laid out again by the committed flow. The tile, the bench, the workloads, the
-constraints and the flow are those of 1.1. One `make signoff RELEASE=1` from a clean checkout of that commit, with an
-empty environment, rebuilt both levels from the RTL to GDS and ran the sign-off command under the release bars in both
-workloads at both levels, with our own scripts beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of
-our own scripts passed, and the slowest constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16
-min in all. The commits after cef8337 change records and documents only. The 1.2 column of the table below comes from that run
-unless the row says otherwise (`runs/release-1.2.rst`).
+Release 1.2 is commit cef8337. After a core reset the core takes only a value that CTRL holds at or after the release,
+by a change of the register block with a unit-bench case (RTL freeze at 282b406), and the top was laid out again by
+the committed flow. The tile, the bench, the workloads, the constraints and the flow are those of 1.1. One `make
+signoff RELEASE=1` from a clean checkout of that commit, with an empty environment, rebuilt both levels from the RTL
+to GDS and ran the sign-off command under the release bars in both workloads at both levels, with our own scripts
+beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of our own scripts passed, and the slowest
+constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16 min in all. The commits after cef8337
+change records and documents only. The 1.2 column of the table below comes from that run unless the row says otherwise
+(`runs/release-1.2.rst`).
 
 ## Release 1.1
 
@@ -116,12 +114,11 @@ Closed:
 - ENABLE after a core reset (release 1.2). A send that is out when the core leaves reset is acknowledged without
   being taken, so the core takes only a value that CTRL holds at or after the release, whether the send was a
   configuring one or that of an earlier CTRL write. The register block's unit bench writes CTRL 0 during a core
-  reset with each kind of send out and checks that the core copy stays 0 from the release on; it fails 12 of 12
-  rounds on the RTL before the mend. No crossing was added, and the crossing check passes with the waivers it had.
-  The mend costs one handshake after a core reset: the unit bench's worst time from the release to agreeing copies
-  went from 40.5 to 65.5 ns, inside the interface's 8 `apb_clk` + 8 `core_clk` cycles (88 ns), which is now the
-  unit bench's deadline too (it had been a tighter 5 + 4 cycles). The top was laid out again by the committed flow,
-  not by an ECO, so no ECO script or metal patch stands for it (`runs/release-1.2.rst`).
+  reset with each kind of send out and checks that the core copy stays 0 from the release on. No crossing was
+  added, and the crossing check passes with the waivers it had. The copies agree after a core reset within the
+  interface's 8 `apb_clk` + 8 `core_clk` cycles (88 ns), which is also the unit bench's deadline; its worst case
+  reads 65.5 ns. The top was laid out again by the committed flow, not by an ECO, so no ECO script or metal patch
+  stands for it (`runs/release-1.2.rst` has the defect, the mend and the runs).
 - The interface document states six outcomes that it had left silent or stated falsely, each where a reader looks
   (e8e6074): DEST_BUSY at a retire edge, the cycle of the tile's event pulses, core-register answers after an APB
   reset alone, an access answered before a core reset, the reference edge of ALIGN's bound, and withdrawing
@@ -188,8 +185,8 @@ It runs the bench with coverage and mutants through the sign-off command, the un
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
 top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes and
 buffer-group scripts on their two bad inputs each. A clean checkout took 13 minutes on this machine, with an empty
-environment, at commit 6eb0fca, with nothing else running (8 steps passed); the commit after it changes this line
-only. CI builds no tile views, so its early synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
+environment, at commit 6eb0fca, with nothing else running (8 steps passed); the commits after it change the
+README only. CI builds no tile views, so its early synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
 | Target | What it does |
