@@ -731,8 +731,14 @@ document alone, against a reference model.
    * - shift
      - Continuous shift of random patterns, the activity for shift power.
 
-Unit benches run the clock selector, the register block and the tile. Our
-own scripts run the chain simulation over whole patterns on the final
+Unit benches run the clock selector, the register block and the tile. A
+fourth runs the whole top at its ports: a lane clash, both in a column's merge
+and in the spine's, is made with rows of one load taken at one edge, and the
+core reset falls after each of the ten edges that follow, so that the last edge
+ahead of the reset finds the clash at every stage from the tiles' queues to the
+sticky bit. After each release ``ERR`` must read 0 and ``irq`` must stay 0; a
+round without a reset, first and last, must set ``ERR.LANE_CLASH`` and ``irq``.
+Our own scripts run the chain simulation over whole patterns on the final
 netlists, the four-state reset check, flat timing and skew across the
 hierarchy, and the floorplan and scan targets. The results are recorded in
 ``runs/``.
