@@ -11,7 +11,8 @@ folder) gives the cause and the fix where a run decided something.
 RTL freeze is at commit 282b406, the register block's mend of ENABLE after a
 core reset, which a failing unit-bench case asked for (``release-1.2``). The
 runs t13, t14, p21 and p22 are of that RTL; every run from t3 and p7 to them is
-of the RTL frozen at 695cf58. A later RTL change needs a reason from a
+of the RTL frozen at 695cf58. Release 1.3's runs t15, t16, p23 and p24
+are of 282b406 too. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 Five records have no row, because their runs reached no layout stage of
@@ -26,7 +27,7 @@ the layout of p15). ``top-buffer-recovery`` keeps its trials of the top's
 flow (E1 to E10, each run to the ECO and judged by the flow's timer, power
 and some by sign-off with ``--only``) in a table of its own. The release runs
 of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1``,
-``release-1.1`` and ``release-1.2``.
+``release-1.1``, ``release-1.2`` and ``release-1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +457,51 @@ of ``make signoff`` are recorded in ``release-1.0``, ``release-1.0.1``,
      - 5,604
      - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p21.
        17.20 mW (top's own 3.94 mW), IR 0.22% and 0.26%
+   * - t15
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-func`` SIGNOFF PASS under the release bars
+       (``release-1.3``), built from a clean checkout at 45f9c28. Design
+       and flow of 1.2, every figure equal to t13's; 8.99 mW, IR 0.327%
+   * - t16
+     - tile
+     - sign-off (release)
+     - +28.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,036
+     - ``lrn_tile-shift`` SIGNOFF PASS under the release bars, as t15.
+       1.66 mW, IR 0.074%
+   * - p23
+     - top
+     - sign-off (release)
+     - +39.7
+     - 0
+     - +6.8
+     - 6 (0 short)
+     - 0
+     - 5,604
+     - ``lrn_top-func`` SIGNOFF PASS under the release bars
+       (``release-1.3``), built from a clean checkout at 45f9c28: the RTL,
+       bench, constraints and flow of 1.2 with a top-port unit bench added.
+       Every figure equal to p21's; slowest audit of the release 60 min,
+       17% of its time-out
+   * - p24
+     - top
+     - sign-off (release)
+     - +39.7
+     - 0
+     - +6.8
+     - 6 (0 short)
+     - 0
+     - 5,604
+     - ``lrn_top-shift`` SIGNOFF PASS under the release bars, as p23.
+       17.20 mW, IR 0.22% and 0.26%

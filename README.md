@@ -9,16 +9,28 @@ clocks: odd tiles on the rising edge of `scan_clk`, even tiles and the top on th
 
 ![lrn_top layout](doc/images/lrn_top_layout.png)
 
+## Release 1.3
+
+Release 1.3 is commit 45f9c28. It is release 1.2 with one more unit bench, which drives the top at its ports and
+shows that a lane clash on its way when a core reset falls is not reported after the release, with a deliberate-bug
+variant that must fail (`make unit`, which CI runs). The RTL (frozen at 282b406), the top bench that the sign-off
+command runs, the workloads, the constraints and the flow are those of 1.2. One `make signoff RELEASE=1` from a clean
+checkout of that commit, with an empty environment, rebuilt both levels from the RTL to GDS and ran the sign-off
+command under the release bars in both workloads at both levels, with our own scripts beside it: every run ended
+SIGNOFF PASS (t15, t16, p23, p24), each of our own scripts passed, and the slowest constraint audit took 60 minutes,
+17% of its 360-minute time-out, in 2 h 11 min in all. Every figure equals release 1.2's, so the table's 1.2 column
+holds for 1.3 too. The commits after 45f9c28 change records and documents only (`runs/release-1.3.rst`).
+
 ## Release 1.2
 
-Release 1.2 is commit cef8337. After a core reset the core takes only a value that CTRL holds at or after the release,
+Release 1.2 is commit cef8337, and release 1.3 replaces it. After a core reset the core takes only a value that CTRL holds at or after the release,
 by a change of the register block with a unit-bench case (RTL freeze at 282b406), and the top was laid out again by
 the committed flow. The tile, the bench, the workloads, the constraints and the flow are those of 1.1. One `make
 signoff RELEASE=1` from a clean checkout of that commit, with an empty environment, rebuilt both levels from the RTL
 to GDS and ran the sign-off command under the release bars in both workloads at both levels, with our own scripts
 beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of our own scripts passed, and the slowest
 constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16 min in all. The commits after cef8337
-change records and documents only. The 1.2 column of the table below comes from that run unless the row says otherwise
+up to 8e48e2b change records and documents only. The 1.2 column of the table below comes from that run unless the row says otherwise
 (`runs/release-1.2.rst`).
 
 ## Release 1.1
@@ -68,11 +80,12 @@ endpoints; no constraint shortens that without weakening one (`runs/top-audit-ti
 ## Targets and results
 
 The 1.0 column comes from the release 1.0.1 run, whose figures equal release 1.0's; the 1.1 column from the release
-1.1 run (t11, t12, p19, p20); the 1.2 column from the release 1.2 run (t13, t14, p21, p22) named in its row. A figure
+1.1 run (t11, t12, p19, p20); the 1.2 column from the release 1.2 run (t13, t14, p21, p22) named in its row, and the release 1.3 run (t15, t16,
+p23, p24) gave every figure of that column again, the IR maps and buffer groups apart, which it did not run. A figure
 named by a make target comes from that target in the same run (`make signoff` runs our own scripts beside the sign-off
 command); the IR maps of 1.0 come from the release 1.0 run.
 
-| Target | Required | Release 1.0 | Release 1.1 | Release 1.2 | Run (1.2) |
+| Target | Required | Release 1.0 | Release 1.1 | Release 1.2 and 1.3 | Run (1.2) |
 |---|---|---|---|---|---|
 | Sign-off, tile, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | PASS, PASS (release bars) | `lrn_tile-func`, `lrn_tile-shift` (t13, t14) |
 | Sign-off, top, func and shift workloads | SIGNOFF PASS | PASS, PASS | PASS, PASS (release bars) | PASS, PASS (release bars) | `lrn_top-func`, `lrn_top-shift` (p21, p22) |
@@ -108,9 +121,18 @@ command); the IR maps of 1.0 come from the release 1.0 run.
 ## Status
 
 RTL is frozen at commit 282b406, the register block's mend of ENABLE after a core reset (before it, at 695cf58).
-Later changes were to records, documents and pictures.
+Later changes were to benches, records, documents and pictures.
 
 Closed:
+- A lane clash cut off by a core reset (release 1.3). With the synchronous reset of `err_lane_clash` in
+  `rtl/top_lane_out.sv` removed, the register keeps a clash through the reset and ERR.LANE_CLASH reads 1 after it,
+  and no CI step saw that. `tests/cases/top_reset_error_tb.sv` drives the top at its ports: one load's rows clash in
+  a column's merge and in the spine's, the core reset falls after each of the ten edges that follow their taking,
+  and after each release ERR must read 0 and `irq` stay 0; a round without a reset, first and last, must set
+  ERR.LANE_CLASH and `irq`. It passes 126 checks on the RTL and fails on that fault (round 4: `irq` 1 and ERR
+  00000004), which `make unit` runs as a variant that must fail. The same fault one stage before
+  (`merge_clash` in a column) or after (the register block's `err_event`) fails it in rounds 3 and 5; these two
+  were tried once and not committed (`runs/release-1.3.rst`).
 - ENABLE after a core reset (release 1.2). A send that is out when the core leaves reset is acknowledged without
   being taken, so the core takes only a value that CTRL holds at or after the release, whether the send was a
   configuring one or that of an earlier CTRL write. The register block's unit bench writes CTRL 0 during a core
@@ -123,7 +145,7 @@ Closed:
   (e8e6074): DEST_BUSY at a retire edge, the cycle of the tile's event pulses, core-register answers after an APB
   reset alone, an access answered before a core reset, the reference edge of ALIGN's bound, and withdrawing
   `ld_valid`. The design already behaved so.
-- Release 1.2 (cef8337) is signed off: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
+- Release 1.3 (45f9c28) is signed off, as release 1.2 (cef8337) was before it: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
   workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
   constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
   simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
@@ -150,6 +172,10 @@ Closed:
   `runs/tile-mutants.rst`). The protocol models pass, and each counterexample is a bench case.
 
 Open:
+- The case above stands in a unit bench, because the top bench that the sign-off command runs is the locked copy;
+  that bench has no core reset in the cycles after an error, so sign-off's own mutant draw would not catch the fault
+  above. The same one-line fault on the paths of the other four ERR bits (ALIGN, TAG_FREE, LANE_EXTRA, DEST_BUSY)
+  was not tried, and no bench case resets the core right after those errors.
 - The top's own power in the func workload is 22.9 mW in 1.2, 6.8% below 1.0's 24.6 mW, short of the 10% aimed at
   (22.1 mW); in 1.1 it was 23.4 mW, 5.1% below. The best trial reached 22.70 mW (7.7%) with 3.4 ps less setup margin
   in the flow. Registers' clock pins and the clock tree took 14 of 1.1's 23 mW and no flow change reached them; a
@@ -184,9 +210,9 @@ The test command, which CI runs from a clean checkout, is
 It runs the bench with coverage and mutants through the sign-off command, the unit benches, the tile from synthesis
 through placement with its own checks and early sign-off, equivalence of the placed tile with its failing cases, the
 top's early sign-off on its synthesized netlist, the floorplan and scan target check, and the audit-minutes and
-buffer-group scripts on their two bad inputs each. A clean checkout took 13 minutes on this machine, with an empty
-environment, at commit 6eb0fca, with nothing else running (8 steps passed); the commits after it change the
-README only. CI builds no tile views, so its early synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
+buffer-group scripts on their two bad inputs each. A clean checkout took 15 minutes on this machine, with an empty
+environment, at commit 45f9c28, with nothing else running (8 steps passed); the commits after it change records and
+documents only. CI builds no tile views, so its early synthesis of the top keeps the tiles as untimed boxes. In a built tree the next `make top` then synthesizes the top
 again with the views and, the netlist being the same, keeps the layout stages.
 
 | Target | What it does |
@@ -201,7 +227,7 @@ again with the views and, the netlist being the same, keeps the layout stages.
 | `make buffer-groups` | the setup-repair, slew, hold, port and clock buffers of both levels by instance name, with where each group ends; `buffer-groups-cases` gives it a netlist without hold names and one without repair names, each of which must fail |
 | `make check-cases` | each own check on its bad input under `tests/cases`, where it must fail; `handoff-chains-cases`, `ir-maps-cases` and `handoff-cases` do the same for the hand-off |
 | `make chain-sim-tile chain-sim-top` | chain simulation over whole patterns on the final netlists; `make chain-sim-cases` runs it on 9 bad inputs, each of which must fail |
-| `make unit` | clock selector, register block and tile unit benches, each with its deliberate-bug variant |
+| `make unit` | clock selector, register block and tile unit benches, and the top-port reset error bench, each with its deliberate-bug variant |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make doc-images` | the two pictures in `doc/images` from the top's final layout (needs ImageMagick) |
 
