@@ -23,15 +23,15 @@ holds for 1.3 too. The commits after 45f9c28 change records and documents only (
 
 ## Release 1.2
 
-Release 1.2 is commit cef8337, and release 1.3 replaces it. After a core reset the core takes only a value that CTRL holds at or after the release,
-by a change of the register block with a unit-bench case (RTL freeze at 282b406), and the top was laid out again by
-the committed flow. The tile, the bench, the workloads, the constraints and the flow are those of 1.1. One `make
-signoff RELEASE=1` from a clean checkout of that commit, with an empty environment, rebuilt both levels from the RTL
-to GDS and ran the sign-off command under the release bars in both workloads at both levels, with our own scripts
-beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of our own scripts passed, and the slowest
-constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16 min in all. The commits after cef8337
-up to 8e48e2b change records and documents only. The 1.2 column of the table below comes from that run unless the row says otherwise
-(`runs/release-1.2.rst`).
+Release 1.2 is commit cef8337, and release 1.3 replaces it. After a core reset the core takes only a value that CTRL
+holds at or after the release, by a change of the register block with a unit-bench case (RTL freeze at 282b406), and
+the top was laid out again by the committed flow. The tile, the bench, the workloads, the constraints and the flow are
+those of 1.1. One `make signoff RELEASE=1` from a clean checkout of that commit, with an empty environment, rebuilt
+both levels from the RTL to GDS and ran the sign-off command under the release bars in both workloads at both levels,
+with our own scripts beside it: every run ended SIGNOFF PASS (t13, t14, p21, p22), each of our own scripts passed, and
+the slowest constraint audit took 64 minutes, 18% of its 360-minute time-out, in 2 h 16 min in all. The commits after
+cef8337 up to 8e48e2b change records and documents only. The 1.2 column of the table below comes from that run unless
+the row says otherwise (`runs/release-1.2.rst`).
 
 ## Release 1.1
 
@@ -145,11 +145,11 @@ Closed:
   (e8e6074): DEST_BUSY at a retire edge, the cycle of the tile's event pulses, core-register answers after an APB
   reset alone, an access answered before a core reset, the reference edge of ALIGN's bound, and withdrawing
   `ld_valid`. The design already behaved so.
-- Release 1.3 (45f9c28) is signed off, as release 1.2 (cef8337) was before it: one clean `make signoff RELEASE=1` gave SIGNOFF PASS at both levels in both
-  workloads, with func, shift and capture timed at SS, TT and FF, hold and static IR drop included and the
-  constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing and skew, the chain
-  simulation with the stagger over whole patterns on the hand-off chain files, the four-state reset check, the SLVT
-  share and the hold-buffer area).
+- Release 1.3 (45f9c28) is signed off, as release 1.2 (cef8337) was before it: one clean `make signoff RELEASE=1` gave
+  SIGNOFF PASS at both levels in both workloads, with func, shift and capture timed at SS, TT and FF, hold and static
+  IR drop included and the constraint audit run in every mode. Our own scripts pass on the final netlists (flat timing
+  and skew, the chain simulation with the stagger over whole patterns on the hand-off chain files, the four-state
+  reset check, the SLVT share and the hold-buffer area).
 - The top's buffers: 41,414 placed cells in 1.2 (43,126 in 1.1) against 52,290 in 1.0, within the 46,000 aimed at. The
   placer adds no buffers, estimates come from the kit's extraction rules, and hold repair pads only the ends under its
   margin. `make buffer-groups` counts the groups and traces where each ends (`runs/top-buffer-recovery.rst`).
